@@ -1,0 +1,891 @@
+===========================
+Homburg-GCCD specification
+===========================
+
+Homburg-GCCD is the decoder for the two-dimensional generalized concatenated
+code (GCC) of an archival optical read controller, built in IHP SG13G2 for a
+155 MHz core clock. A codeword is an array of 128 x 128 bits. It arrives from
+the read-channel detector as 256 beats of 64 bits, is corrected in one of four
+identical lanes, and leaves in arrival order as 256 beats of 64 bits with a
+status word on the last beat.
+
+The block has two levels. Each lane (``gccd_lane``) is hardened once and placed
+four times, with lanes 2 and 3 mirrored. The top (``gccd``) holds the stream
+ports, four staging SRAMs, four reorder SRAMs, the arbitration between the
+lanes, the APB3 registers and the clock and reset roots. Every SRAM is the
+kit's 256 x 32 single-port macro behind the wrapper ``gccd_sram_256x32``.
+
+The ports and registers are listed in the document *Homburg-GCCD interface*.
+The faults found in the plan before design work, and the tests that cover them,
+are in *Homburg-GCCD design review*.
+
+This is the specification before RTL freeze. The die outline below is a first
+floorplan sized from estimates, and the final outline is set at RTL freeze
+from the first synthesis at 62% utilization in the lanes.
+
+
+The code
+========
+
+Field
+-----
+
+All arithmetic is in GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the primitive element alpha = 0x02. The
+inverse of 0 is defined as 0, in the model and in the hardware, so that no
+decoder needs a special case for it.
+
+Positions and line syndromes
+----------------------------
+
+A codeword is an array Y[i][j] with row i and column j, both 0 to 127. Rows and
+columns are both called lines. Inside a row, the bit of column j sits at
+position p = 127 - j. Inside a column, the bit of row i sits at position
+p = 127 - i. So index 0 of a line is its highest power, and a bit at position
+p has the locator X = alpha^p.
+
+For a line y, the syndrome S_k is the sum of alpha^(k p) over its set bits, for
+k = 1, 3 and 5. Each syndrome is one byte. For example, a row with ones in
+columns 0 and 127 only has S1 = alpha^127 + alpha^0.
+
+Inner codes
+-----------
+
+The inner codes are three nested binary BCH codes, shortened from length 255
+to 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Corrects
+     - Condition on a line
+   * - C1
+     - 1 error
+     - S1 = 0
+   * - C2
+     - 2 errors
+     - S1 = S3 = 0
+   * - C3
+     - 3 errors
+     - S1 = S3 = S5 = 0
+
+Every row and every column of a codeword is in C1. A row or column is not in
+general in C2 or C3. Its S3 and S5 are protected by the outer codes instead.
+
+Outer codes
+-----------
+
+The outer codes are Reed-Solomon codes over the same field, of length 128 and
+narrow sense, with the roots alpha^1 to alpha^(2T). A vector v indexed by line
+number k places v_k at RS position q = 127 - k, so its RS syndrome m is
+R_m = sum over k of v_k alpha^(m (127 - k)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector
+     - Symbol k
+     - Code
+     - Roots
+   * - S3 of the rows
+     - S3(row k)
+     - RS with T = 3
+     - alpha^1 to alpha^6
+   * - S5 of the rows
+     - S5(row k)
+     - RS with T = 2
+     - alpha^1 to alpha^4
+   * - S3 of the columns
+     - S3(column k)
+     - RS with T = 3
+     - alpha^1 to alpha^6
+   * - S5 of the columns
+     - S5(column k)
+     - RS with T = 2
+     - alpha^1 to alpha^4
+
+So at level 2 up to three rows (or columns) can have an unknown S3, and at
+level 3 up to two can also have an unknown S5.
+
+Encoder
+-------
+
+Every condition above is linear over GF(2) in the 16,384 bits, so a codeword is
+any solution of one binary linear system. The reference model builds that
+system (8 equations per syndrome byte, 2,208 in all), reduces it by Gaussian
+elimination, scanning the bits from Y[127][127] down to Y[0][0], and places
+information bits at the positions that did not become pivots. The encoder is
+therefore systematic. The elimination in the reference model
+(``python3 model/gen_cases.py``) finds 2,024 independent checks and 14,360
+information bits, a rate of 0.876.
+
+The count of 2,024 can be derived by hand. The row and column C1 conditions
+form a product of two codes of dimension 120, so they give
+16,384 - 120^2 = 1,984 checks. Most RS conditions follow from them. Summed
+over the array, R_m of the row S3 vector equals the sum over j of
+alpha^(3 (127 - j)) S_m(column j), so R_1, R_2 and R_4 vanish with the column
+conditions. R_3 of the row S3 vector is R_3 of the column S3 vector, and R_5 of
+each S3 vector is R_3 of the other axis' S5 vector. Five independent bytes
+remain, 40 checks. With the scan order above the parity bits are rows 120 to
+127, columns 120 to 127 of every other row, and 40 bits in rows 116 to 119.
+
+
+Decoding
+========
+
+Passes
+------
+
+The decoder makes six passes over the whole array, in the order R1, C1, R2,
+C2, R3, C3. R means every row, C every column, and the digit is the level L,
+which is also the number of errors that a line decode can correct. Each pass
+works on the array as the previous pass left it. The lines of one pass are
+independent, so their order inside a pass does not change the result.
+
+A pass at level L on one axis runs as follows:
+
+1. If L is 2 or 3, the S3 vector of that axis is computed from the current
+   array and RS-decoded with T = 3. If L is 3, the S5 vector is also decoded
+   with T = 2. If a needed RS decode fails, the pass makes no correction at
+   all and is recorded as failed.
+2. For each line k, the decoder takes S1 of the line and, as S3 and S5, the RS
+   error values e3_k and e5_k at index k (0 where the RS decode found no
+   error). Level 1 uses S1 only. Note that e3_k equals S3 of the line plus the
+   RS-corrected coset symbol, which is the syndrome of the line's own errors.
+3. The BCH decode below either finds the error positions, whose bits are then
+   flipped, or fails and leaves the line as it is.
+
+For example, take a 2 x 2 block of errors at rows 83 and 96, columns 4 and 8.
+R1 and C1 fail on all four lines, since each has two errors. At R2 the row S3
+vector has errors at indices 83 and 96, both of value 0x7a, and the RS decode
+finds them. Each of the two rows then decodes at level 2 with S1 = 0x56 and
+S3 = 0x7a, and R2 flips all four bits. This is case 5 of the lane review cases.
+
+BCH decode
+----------
+
+The decode of a line takes the level L and the syndromes S1, S3 and S5 and
+gives a locator Lambda(x) = 1 + L1 x + L2 x^2 + L3 x^3, or fails. The rules
+are the Peterson formulas with these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Condition
+     - Locator
+   * - 1
+     - S1 = 0
+     - 1 (no error)
+   * - 1
+     - S1 /= 0
+     - 1 + S1 x
+   * - 2
+     - S1 = S3 = 0
+     - 1 (no error)
+   * - 2
+     - S1 = 0, S3 /= 0
+     - fail
+   * - 2
+     - Dt = S3 + S1^3 = 0
+     - 1 + S1 x
+   * - 2
+     - Dt /= 0
+     - 1 + S1 x + (Dt / S1) x^2
+   * - 3
+     - S1 = S3 = S5 = 0
+     - 1 (no error)
+   * - 3
+     - Dt = S1^3 + S3 /= 0
+     - L2 = (S1^2 S3 + S5) / Dt, L3 = Dt + S1 L2
+   * - 3
+     - Dt = 0, S1 /= 0 and S5 = S1^5
+     - 1 + S1 x
+   * - 3
+     - Dt = 0 otherwise
+     - fail
+
+Let nu be the degree of Lambda (its highest nonzero coefficient). The roots are
+the positions p from 0 to 127 with Lambda(alpha^(-p)) = 0. The decode succeeds
+if and only if the number of roots equals nu, and the errors are then at the
+line indices 127 - p. Otherwise it fails and nothing is flipped. A root at a
+position from 128 to 254 lies outside the shortened line and counts as no
+root. The RTL may find roots by any method, such as tables for the quadratic
+and cubic, if the result is this one.
+
+These rules give exactly a bounded-distance decoder. The model's self-test
+compares them with a table of every pattern of up to L errors, for every input
+at levels 1 and 2 and for about 10,000 inputs at level 3.
+
+RS decode
+---------
+
+The RS decode takes R_1 to R_2T:
+
+* If every R_m is zero, it succeeds with no error.
+* Berlekamp-Massey gives the shortest LFSR Lambda(x) and its length Lr. If Lr
+  is above T, the decode fails.
+* The roots are the positions q from 0 to 127 with Lambda(alpha^(-q)) = 0. If
+  their number differs from Lr, the decode fails.
+* Otherwise there is an error at line index k = 127 - q for each root, of value
+  Omega(alpha^(-q)) / Lambda'(alpha^(-q)), with
+  Omega(x) = S(x) Lambda(x) mod x^(2T) and S(x) = R_1 + R_2 x + ... + R_2T x^(2T-1).
+  Lambda' is the formal derivative, and a division by 0 gives 0.
+
+Any correct Berlekamp-Massey variant gives the same list, because the roots and
+Omega / Lambda' do not depend on the scaling of Lambda. An error value of 0 is
+possible only in degenerate cases. It stays in the list and changes nothing.
+
+Status
+------
+
+The lane reports an 11-bit status {uncorrectable, corrected[9:0]} with each
+codeword:
+
+* corrected is the number of bits flipped by all six passes, saturating at
+  1,023. A decode that flips a bit back still counts both flips.
+* uncorrectable is set if an RS decode needed by C3 failed, if a column decode
+  in C3 failed, or if any row has S1 /= 0 after C3. The lane checks each row as
+  it drains it.
+
+A pass can flip at most 3 bits per line, so six passes could flip up to
+128 x (1 + 1 + 2 + 2 + 3 + 3) = 1,536 bits, which is why the count saturates.
+
+Limits of the decoder
+---------------------
+
+A level-1 decode of a line with two errors finds a wrong position in about half
+of the cases, which adds a third error to the line. The outer codes then see
+more damaged lines than they can take, so a small cluster can end
+uncorrectable. For example, two 8-bit bursts along rows 30 and 31 over the
+same columns 50 to 57 end uncorrectable (case 2 of the lane uncorrectable
+cases), although 40 random errors are corrected in every lane random case. The
+RTL must match this behaviour bit for bit. It is a property of the code and the
+pass order, not an error.
+
+
+Lane
+====
+
+A lane holds two codeword slots in four banks, a column syndrome accumulator,
+D BCH decoder units, the outer RS decoder with the Horner syndrome
+accumulators, and the correction lists. D is set in ``gccd_pkg`` and is
+planned at 4. The values 1, 2 and 4 are supported.
+
+Banks
+-----
+
+Bank word (r, c) holds row r, tile column c, that is columns 32c to 32c + 31
+with word bit b for column 32c + b. It lives in bank (r / 32 + c) mod 4 at
+address slot * 128 + r. Two kinds of read take one word from each bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Words
+     - Bank of each word
+   * - row r
+     - (r, c) for c = 0 to 3
+     - (r / 32 + c) mod 4, address slot * 128 + r in all four
+   * - slice (r0, c), r0 = 0 to 31
+     - (r0 + 32m, c) for m = 0 to 3
+     - (m + c) mod 4
+
+For example, word (40, 2) is in bank 3 at address 40 of slot 0, and slice
+(8, 1) reads rows 8, 40, 72 and 104 of tile column 1 from banks 1, 2, 3 and 0.
+Every SRAM output goes straight into a capture register. A rotation after the
+capture registers puts the four words in column or row order.
+
+Pass schedule
+-------------
+
+At D = 4 the level-1 row pass runs on the fill stream. Each fill row is written
+to the banks and decoded in the same pass, so R1 costs no bank cycles of its
+own. At D = 1 and 2 R1 is an ordinary row pass after the fill. A row pass
+reads one row every 4 / D cycles, rows 0 to 127 in order. Each decoder unit
+takes a row in four cycles (32 bits a cycle) in its syndrome front end and
+accepts one syndrome set a cycle in its back end. A column pass reads one slice
+a cycle, tile column by tile column. The accumulator builds S1, S3 and S5 of
+the 32 columns of one tile column over its 32 slices and hands them to the
+back ends, D columns a cycle, while the next tile column streams in.
+
+Between passes the outer RS decoder solves the key equation. Its syndromes are
+accumulated during the previous pass, by Horner's rule in line order, from each
+line's corrected S1, S3 and S5, so that only the key equation falls between
+passes. C1 builds the row S3 vector for R2, R2 the column S3 vector for C2, C2
+the row S3 and S5 vectors for R3, and R3 the column S3 and S5 vectors for C3.
+
+The requirement is that a lane finishes every codeword within 352 + 3,072 / D
+cycles from its first fill row to its last drain row, 1,120 at D = 4. We plan
+the schedule with these latencies, which the units must meet or the margin
+shrinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Latency (cycles)
+   * - bank read to decoder input (capture, rotation)
+     - 2
+   * - syndrome front end (four chunks, one register)
+     - 5
+   * - BCH back end
+     - 8
+   * - column tile complete to the back ends
+     - 1
+   * - RS syndromes final after the last line
+     - 3
+   * - RS key equation, roots and values (T = 3)
+     - 32
+   * - drain read to near_drain, with the S1 check
+     - 6
+
+In a row pass, row k is read at cycle 4k / D and its decode ends at
+4k / D + 15, so its list entries are made within the 16 cycles that the
+requirements allow. In a column pass the decodes of tile column c end at
+32c + 34 + 32 / D - 1 + 8. The gaps between passes follow from when the next
+pass needs a result:
+
+* Fill to C1 (or to R1 and R1 to C1 at lower D): 2 cycles. Level 1 needs no RS
+  result, and the row lists of rows 96 to 127 are complete before their slices
+  are read.
+* Column pass to row pass: the RS result is ready 173 + 32 / D cycles after
+  the column pass started, and row 0 needs it in its back end 7 cycles after
+  its read. The gap is 46 cycles at D = 4 and we plan 48.
+* Row pass to column pass: the RS result is ready 50 + 508 / D cycles after the
+  row pass started, and the first columns need it 34 cycles into the column
+  pass. The gap is 15 cycles at D = 4 and we plan 16. The row lists are no
+  constraint here. Row k from 96 on is read in slice k - 96 of tile column 0,
+  at least 32 cycles after its own read, and its entries are made within 16.
+* C3 to the drain: the last column entries are made 10 + 32 / D cycles after
+  the reads of C3 end, 18 at D = 4.
+
+.. list-table:: Planned lane schedule at D = 4
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - First cycle
+   * - fill with R1
+     - 128
+     - 0
+   * - gap
+     - 2
+     - 128
+   * - C1
+     - 128
+     - 130
+   * - gap (RS for R2)
+     - 48
+     - 258
+   * - R2
+     - 128
+     - 306
+   * - gap (RS for C2)
+     - 16
+     - 434
+   * - C2
+     - 128
+     - 450
+   * - gap (RS for R3)
+     - 48
+     - 578
+   * - R3
+     - 128
+     - 626
+   * - gap (RS for C3)
+     - 16
+     - 754
+   * - C3
+     - 128
+     - 770
+   * - gap (last column entries)
+     - 18
+     - 898
+   * - drain reads
+     - 128
+     - 916
+   * - drain output latency
+     - 6
+     - 1,044
+
+The last drain row leaves the lane at cycle 1,049, so the planned time is
+1,050 cycles against 1,120, a margin of 70 cycles. At lower D the row passes
+dominate and the margin is larger:
+
+.. list-table:: Planned lane time by D
+   :header-rows: 1
+
+   * - D
+     - Fill, passes and drain
+     - Gaps
+     - Planned
+     - Budget 352 + 3,072 / D
+     - Margin
+   * - 4
+     - 896
+     - 154
+     - 1,050
+     - 1,120
+     - 70
+   * - 2
+     - 1,408
+     - 172
+     - 1,580
+     - 1,888
+     - 308
+   * - 1
+     - 2,176
+     - 216
+     - 2,392
+     - 3,424
+     - 1,032
+
+At D = 4 every bank is read in every cycle of a pass. The lane bench measures
+the longest time from a first fill row to the last drain row and prints it as
+``FIGURE lane_cycles``, and D as ``FIGURE decoder_units``.
+
+Correction write-back
+---------------------
+
+A pass at D = 4 leaves no bank cycle free, so corrections are not written in
+cycles of their own. The banks use masked write-through instead. With A_WEN
+and A_REN both set and a bit mask on A_BM, one access writes the masked bits
+and returns the merged word. Each correction is written when the next pass
+that reads its word does so.
+
+The lane keeps two lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Entries
+     - Entry
+     - Filled by
+     - Written by
+   * - per row
+     - 3 per row
+     - column[6:0], value, valid
+     - a row pass, within 16 cycles of the row's read
+     - the next column pass, through its slice reads
+   * - per column
+     - 3 per column
+     - row[6:0], value, recorded, valid
+     - a column pass, once the tile column is decoded
+     - the column pass after the next row pass
+
+The lists work as follows:
+
+* A column pass writes, in each slice access, the per-row entries of the
+  previous row pass and the per-column entries of the previous column pass
+  (with their recorded values), and consumes them. New column entries for tile
+  column c replace the old ones only after all 32 slices of c were read.
+* A row pass applies the pending per-column entries to each row as it is read
+  (XOR) and records the corrected value in the entry.
+* If a row correction lands on a bit with a pending column entry, the row
+  correction wins and the column entry is dropped, so one write never carries
+  two values for one bit.
+* The per-row list holds only the row's own corrections, never recorded
+  column values.
+* The drain applies the pending column entries of C3 to each row it sends.
+
+So every read returns data with every earlier correction, and every decode sees
+the array of the decoding rules above. Note that a correction reaches the bank
+only at the next read of its word. A correction of row 0 made at the start of a
+row pass is written 128 to 224 cycles later, when the next column pass reads
+it. The 16-cycle rule of the requirements is met in its purpose, since no pass
+ever reads a stale word, and the list entry itself is made within 16 cycles.
+
+The lists cost 128 x 3 x 9 = 3,456 flops per row and 128 x 3 x 10 = 3,840 per
+column, 7,296 in all. With the two column syndrome sets (2 x 32 x 24 = 1,536),
+the capture, rotation and pass-through registers, a lane holds about 9,400
+flops (estimate).
+
+Slots
+-----
+
+The lists and the banks belong to the lane, not to a slot. The second slot only
+lets a fill go ahead while a finished codeword waits for its drain. The rules
+are:
+
+* A lane accepts a fill only while no pass runs (other than the R1 of the
+  codeword being filled), no drain runs and a slot is free.
+* A lane starts the passes of a codeword only after every older codeword in it
+  has drained.
+* A drain has priority over a fill, and the top never overlaps the two on one
+  lane.
+
+Chaining
+--------
+
+The lanes of one side form a chain. Lane ports are named by edge: the near
+edge faces the top and the far edge faces the outer lane. A fill enters at
+near_fill with a hop count and is copied through the lane's input register to
+far_fill with the hop count less one, if it was not for this lane. A drain from the outer
+lane enters at far_drain, is registered and merged with the lane's own drain
+onto near_drain. The two never meet, because the top grants one drain at a
+time. Grants (near_ctl) pass outward the same way, and the lane status
+(near_stat, far_stat) passes inward as a 4-bit vector indexed by hop. Every
+lane input is registered at the edge and every output comes from a register,
+so no wire crosses more than one lane width in a cycle and the four lanes stay
+identical.
+
+
+Top
+===
+
+Ingress and staging
+-------------------
+
+The ingress pairs two detector beats into one 128-bit row, with beat 2r giving
+columns 0 to 63 of row r and beat 2r + 1 columns 64 to 127, and writes the row
+to the four staging SRAMs in one cycle (32 bits each). The staging SRAMs hold
+two codewords at addresses slot * 128 + r. A codeword must end with det_last
+on beat 255. The framing rules are in *Homburg-GCCD interface*, section
+Streams. A codeword with a framing error is decoded like any other and leaves
+with framing_error set.
+
+Dispatch
+--------
+
+Dispatch sends each staged codeword, in arrival order, as a fill burst of 128
+consecutive rows to a lane that reports itself free. The west bus serves lane 1
+at hop 0 and lane 0 at hop 1, and the east bus serves lane 2 at hop 0 and lane
+3 at hop 1. Which free lane is taken is not visible at the ports and is left to
+the RTL.
+
+Collection and reorder
+----------------------
+
+Collection drains finished codewords into the four reorder SRAMs under these
+rules:
+
+* One drain at a time for the whole block, in strict arrival order.
+* The next grant only after the last row of the previous drain (flagged on
+  near_drain) has reached the top, because an outer lane's rows arrive one hop
+  later than an inner lane's.
+* A drain is granted only when no fill to that lane is in flight, and no fill
+  starts to a lane whose drain is due. When both are possible, the due drain
+  is served first.
+* A drain is granted only when a reorder slot is free.
+* After a fill or drain to a lane, the top ignores that lane's status bits for
+  16 cycles after the last row, because the status returns through registers.
+
+The egress reads the reorder SRAMs and sends each row as two beats. The status
+is sent on the last beat of the codeword as
+{uncorrectable, framing_error, corrected[9:0], sequence[3:0]}, where sequence
+is the arrival number of the codeword modulo 16, counted from reset.
+
+Sustained rate
+--------------
+
+The staging and reorder SRAMs are single-port, and a fill or a drain takes all
+four SRAMs of its group for 128 cycles and wins over the stream. A codeword
+therefore costs the input side 256 beat cycles plus 128 cycles with det_ready
+low, and the output side the same with the reorder reads stopped. The block
+sustains about one codeword per 384 cycles, which is
+16,384 x 155 MHz / 384 = 6.6 Gbit/s of codeword bits, or 5.8 Gbit/s of
+information bits. The lanes could take one codeword per 1,120 / 4 = 280 cycles
+at D = 4, so they are busy about 73% of the time at the sustained rate. The
+top bench measures the interval and prints it as ``FIGURE codeword_interval``.
+
+Registers
+---------
+
+The APB3 registers (ID, CTRL, STATUS and four event counters) live in the pclk
+domain. Core events reach the counters through handshakes. The register map is
+in *Homburg-GCCD interface*, section Registers.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Setup / hold uncertainty
+   * - clk
+     - 6.45 ns (155 MHz)
+     - 40 ns (25 MHz)
+     - 0.2 / 0.05 ns
+   * - pclk
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.6 / 0.05 ns
+
+clk and pclk are asynchronous to each other. Every signal between them passes
+through ``gccd_sync`` and a handshake. In shift mode scan_en and test_mode are
+1, both clocks run at 25 MHz, every clock gate is forced on through its test
+enable, and the reset synchronizers pass rst_n and presetn straight through.
+There is no capture mode in the sign-off set.
+
+rst_n resets the core domain and presetn the APB domain. Each is asserted
+asynchronously and released through a two-flop synchronizer
+(``gccd_reset_sync``) in its own domain. Each end of a crossing is also reset
+by a synchronized copy of the other domain's reset, so either reset clears any
+handshake in flight and the counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Alone, it also
+   * - rst_n
+     - lanes, staging, reorder, stream ports, the core end of every crossing
+     - drops every codeword in flight, restarts the sequence number at 0 and
+       clears the counters
+   * - presetn
+     - CTRL, the counters, the APB end of every crossing
+     - leaves decoding running
+
+The minimum length of either reset is 4 cycles of the slower of clk and pclk,
+80 ns in func and 160 ns in shift. The other domain sees a reset through a
+two-flop synchronizer, which can miss the first edge, so the reset must span
+three edges of that clock to be caught for sure. We add one cycle of margin.
+While a domain is in reset, including the two release cycles, no port of it
+accepts a transfer: det_ready and dec_valid are 0 in the core domain and
+apb_pready is 0 in the APB domain. The outcome of each reset at the ports is
+given in *Homburg-GCCD interface*, section Resets.
+
+
+Scan
+====
+
+The block has full scan, with clock gates in every lane. Each lane has four
+chains (scan_in[3:0] and scan_out[3:0] on its north edge) and the top has two,
+so the top has 4 x 4 + 2 = 18 scan inputs and 18 scan outputs. Flops are
+swapped to scan flops after the floorplan and stitched by location after a
+first global placement. With about 9,400 flops per lane (estimate), a lane
+chain holds about 2,350 flops, and a full shift at 25 MHz takes about 94 us.
+The RTL declares the scan ports and ties the outputs to 0 until stitching.
+
+
+Timing budgets
+==============
+
+Stream and APB ports
+--------------------
+
+The detector stream has 2.6 ns of outside delay, the decoded stream 2.9 ns and
+APB 9 ns. We read each as the budget of every port of its interface, so
+det_ready has 2.6 ns of output delay and dec_ready 2.9 ns of input delay. Every
+input is driven by sg13g2_buf_4 and every output sees 10 fF.
+
+Lane ports
+----------
+
+Every ``near_*`` and ``far_*`` port of the lane has 3.0 ns of input or output delay
+against clk in func. A hop between two lanes runs from a register in one lane,
+across at most one lane width and a channel of at most 50 um, to the input
+register at the near edge of the next lane. After 0.2 ns of uncertainty,
+6.25 ns of the 6.45 ns cycle are left for the hop, about 3.1 ns a side. A
+budget of 3.0 ns outside leaves each lane 3.25 ns for its own side. In the
+kit's slow Liberty, sg13g2_sdfrbpq_1 has a clock-to-output of about 0.5 ns into
+40 fF and a setup of about 0.3 to 0.5 ns. The output side is that register and
+at most 1.2 mm of buffered wire, which we expect at about 1.5 ns (estimate),
+and the input side is a pin buffer and the setup, under 1 ns. The 50 um
+channel adds a few picoseconds. Note that the two sides' allowances
+together (6.5 ns) exceed the 6.25 ns of the hop, so the lane's own checks do
+not prove a hop alone. The flat timing run across the hierarchy does, with
+the real clock skew between lanes.
+
+SRAM reads
+----------
+
+The SRAM's clock-to-output is 5.13 to 5.30 ns in the kit's slow SRAM Liberty,
+so a read has about 0.4 to 0.5 ns left after derate, uncertainty and setup. Every SRAM
+output therefore goes straight into a capture register at its pins, with no
+logic in between, and SRAM inputs come straight from registers (at most one
+2:1 mux). The SRAM clock pins may be clocked up to 0.3 ns early. Syndrome
+trees are cut into stages of at most about 10 XOR levels.
+
+
+Floorplan
+=========
+
+The die is a strip of about 4.5:1, roughly 5.9 x 1.31 mm. From west to east it
+holds lane 0, lane 1, the top region, lane 2 and lane 3. Lanes 2 and 3 are
+mirrored so that every near edge faces the top. The channels between lanes are
+at most 50 um wide.
+
+Lane size
+---------
+
+A lane is about 1.18 x 1.27 mm (1.50 mm2). We size it from the flop count,
+since the storage dominates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Count
+     - Area (mm2)
+   * - flops as sg13g2_sdfrbpq_1 (63.5 um2 in the kit's LEF)
+     - 8,700 (plan) to 9,400 (list formats above)
+     - 0.55 to 0.60
+   * - other cells, about 9 um2 each (estimate)
+     - about 20,000
+     - 0.18
+   * - SRAMs, 416.64 x 118.78 um
+     - 4
+     - 0.20
+   * - total
+     -
+     - 0.93 to 0.98
+
+At 62% utilization this needs 1.50 to 1.58 mm2. The first outline of 1.50 mm2
+sits at the low end, so the first synthesis may well grow the lane by up to
+about 0.08 mm2 (for example to 1.18 x 1.33 mm). RTL freeze sets the outline
+from the synthesized cell and flop counts.
+
+Inside a lane, two banks sit side by side along the north edge and two along
+the south edge, with their pins facing the middle and the logic band between
+them. The banks of each row are placed at the east and west ends of the lane,
+which leaves about 1,180 - 2 x 416.64 = 347 um at mid-edge for the north-edge
+pins and for routes into the band. The band is about
+1,270 - 2 x 118.78 = 1,032 um tall before halos. The near and far ports are on
+the east and west edges in the band, 284 on each edge (132 for the fill, 141
+for the drain, 3 for the grant and 8 for the status). On the horizontal layers
+Metal3 and Metal5 at a 0.84 um pitch on each layer they need about 120 um of
+edge. clk, rst_n, scan_en, test_mode and the scan chains use the north edge.
+
+Top region
+----------
+
+The top region is about 1.0 mm wide. The staging SRAMs are at its south edge
+and the reorder SRAMs at its north edge, each group as two stacks of two SRAMs
+split by a pin channel at mid-edge. That channel is about
+1,000 - 2 x 416.64 = 167 um wide, and each group takes 2 x 118.78 = 238 um of
+height. ``det_*`` and scan_in enter mid-south (85 pins). ``dec_*``, ``apb_*``, clk, pclk,
+rst_n, presetn, scan_en, test_mode and scan_out leave mid-north (188 pins). On
+the vertical layers Metal2 and Metal4 at a 0.96 um pitch on each layer, the
+north pins need about 90 um of the 167 um channel. No pins are on the short
+edges.
+
+The die is about 40 um taller than the lanes. This leaves a top-level channel
+with standard-cell rows along the north edge, which carries clk, rst_n,
+scan_en, test_mode and the lane scan chains to each lane's north-edge pins,
+with the top's buffers in it. The top's clock tree balances the longer route
+to the outer lanes.
+
+The width adds up as 4 x 1.18 + 1.0 + 4 x 0.05 = 5.92 mm, and the height as
+1.27 + 0.04 = 1.31 mm, a ratio of 4.5.
+
+Layers
+------
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1.
+TopMetal2 belongs to the chip and the block draws none.
+
+
+Power grid
+==========
+
+Metal1 and Metal5 both run horizontally in this kit, so each level has a full
+grid of its own:
+
+* Metal1 rails along the standard-cell rows.
+* Vertical TopMetal1 straps with via stacks down to the rails.
+* Horizontal Metal5 straps over the SRAMs, which tie the TopMetal1 straps
+  together and cross the SRAMs' Metal4 supply stripes (VDD, VDDARRAY, VSS).
+
+A lane's supply pins are its TopMetal1 straps and the ends of its Metal5 straps
+at its east and west edges. The top's Metal5 straps join those ends across the
+channels, so each supply net is one piece at the top. The chip feeds every
+TopMetal1 strap from TopMetal2.
+
+The static IR budget of 2% per rail is shared between the levels, since their
+drops add, with 1% (10.8 mV at 1.08 V) in the lane and 1% in the top. The
+rails are not the limit. For a lane current of about 25 mA (estimate) over the
+1.2 mm2 of the logic band, a Metal1 rail (0.44 um wide, 0.135 ohm/sq, one per
+3.78 um row) between two straps 100 um apart drops under 0.1 mV, and a
+TopMetal1 strap 10 um wide fed at both ends of the lane drops under 1 mV. Most
+of the budget is therefore left for the via stacks and the SRAM supply pins.
+The grid and IR runs of sign-off measure the real drop at each level.
+
+
+Verification
+============
+
+The specification and the bit-exact reference model come before the RTL. The
+model (``model/gccd_model.py``) holds the field, the encoder, the error
+injection, the decoder and the status. Its generator writes the test vectors
+below, and the benches read them. The lane bench checks every output row and
+status bit against the expected words. The top bench, written from this
+specification by an engineer other than the RTL's author, drives the streams
+and APB, checks every codeword and status, and runs a sustained workload that
+measures the rate and gives the activity for power.
+
+Test vectors
+------------
+
+The vectors are in ``tests/cases/`` and are regenerated by
+``python3 model/gen_cases.py``. Every file begins with one comment line that
+names the generator (``#`` in the text files, ``//`` in the memory files).
+Readers skip lines that start with ``#``.
+
+``bch_decode.txt`` holds one BCH decode a line as lowercase hex fields
+separated by one space, ``L S1 S3 S5 FAIL COUNT I0 I1 I2``. L, FAIL and COUNT
+have one digit and the others two. I0 to I2 are the line indices k = 127 - p of
+the errors, ascending, with unused ones 00. At level 1 the S3 and S5 fields
+must be ignored, and at level 2 the S5 field.
+
+``rs_decode_t3.txt`` and ``rs_decode_t2.txt`` hold
+``R1 .. R2T FAIL COUNT I0 V0 I1 V1 ...`` with T pairs of index and value,
+ascending by index, unused pairs 00 00.
+
+The lane and top cases are ``NAME.mem`` files for ``$readmemh`` with 128-bit
+words (32 hex digits, bit 127 first). Word 0 is the number of codewords N. The
+257 words of codeword n start at word 1 + 257n: 128 received rows (bit j is
+column j), 128 expected output rows, and the expected lane status
+{uncorrectable, corrected[9:0]} in bits [10:0]. Each ``NAME.mem`` has a
+``NAME.txt`` with one line per codeword that names the injected errors, the
+flips per pass and the expected status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Count
+   * - bch_decode.txt
+     - 0 to 6 errors at each level, errors outside the shortened line, random
+       and degenerate syndromes, every branch of the BCH rules
+     - 27,060
+   * - rs_decode_t3.txt
+     - 0 to 6 errors, errors outside the vector, random syndromes
+     - 6,610
+   * - rs_decode_t2.txt
+     - 0 to 5 errors, errors outside the vector, random syndromes
+     - 5,310
+   * - lane_random.mem
+     - 0 to 40 random errors, all corrected
+     - 8
+   * - lane_burst.mem
+     - bursts along rows and columns, across tile boundaries
+     - 8
+   * - lane_review.mem
+     - review cases R3, R6 and R7
+     - 9
+   * - lane_uncorrectable.mem
+     - patterns that end with uncorrectable = 1
+     - 6
+   * - top_stream.mem
+     - a stream with five error-free codewords and one uncorrectable one
+     - 12
+
+The counts are those written by ``python3 model/gen_cases.py``. The generator
+checks each case before it writes it. A review case must show its effect in
+the model's per-pass flips (for R3, a bit that C1 flips wrongly and R2 flips
+back), and the R7 cases put corrections on the words that the next pass reads
+first, at every pass boundary from R1 to the drain. The model's self-test
+(``python3 model/test_model.py``) compares the decoders with brute-force
+searches, checks the encoder against every condition, and decodes every vector
+file again.
