@@ -1,0 +1,154 @@
+# How the team's tools run the steps that the Makefile names
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Versions, part of each stage's signature
+SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+
+SYNTHESIS_SCRIPTS := tools/synth.tcl
+LAYOUT_SCRIPTS := tools/stage.tcl
+
+# Kit views
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SIMULATION_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                     -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Synthesis
+# $(1): level
+define synthesize
+@mkdir -p $(BUILD)/$(1)
+@printf '%s\n' $(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
+@echo "synthesis of $(1), log in $(BUILD)/$(1)/1_synth.log"
+@GCCD_DESIGN=$(1) GCCD_BUILD=$(BUILD)/$(1) GCCD_SDC=$(SDC_$(1)) GCCD_RTL_LIST=$(BUILD)/$(1)/rtl.f \
+  GCCD_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/1_synth.log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/1_synth.log; exit 1; }
+@grep -h "FLOW-040" $(BUILD)/$(1)/1_synth.log || true
+endef
+
+# Layout stages
+# $(1): level, $(2): stage script in flow/, $(3): checks that end the run, $(4): more environment, $(5): name of the log
+define lay_out
+@mkdir -p $(BUILD)/$(1)
+@echo "$(strip $(2) of $(1) $(4)), log in $(BUILD)/$(1)/$(or $(5),$(2)).log"
+@GCCD_DESIGN=$(1) GCCD_BUILD=$(BUILD)/$(1) GCCD_SDC=$(SDC_$(1)) GCCD_THREADS=$(THREADS) \
+  GCCD_STAGE=flow/$(2).tcl GCCD_CHECKS='$(3)' $(4) \
+  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) --run-record $(BUILD)/$(1)/$(or $(5),$(2)).run.json \
+  tools/stage.tcl > $(BUILD)/$(1)/$(or $(5),$(2)).log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/$(or $(5),$(2)).log; exit 1; }
+endef
+
+# Checks that end each layout stage
+FLOORPLAN_CHECKS := clocked timed
+PDN_CHECKS := power_grid
+PLACE_CHECKS := placement power_grid clocked timed
+CTS_CHECKS := placement power_grid clocked timed
+ROUTE_CHECKS := placement power_grid clocked timed routed route_violations antennas setup hold
+FINAL_CHECKS := $(ROUTE_CHECKS)
+
+# Benches in the simulator
+# $(1): level. Each entry of the bench's plusargs is one run, which passes when its last line is BENCH PASS.
+define simulate
+@mkdir -p $(BUILD)/$(1)/bench
+@$(PYTHON) -c "import json; print('\n'.join(json.load(open('designs/$(1).json'))['bench']['plusargs'] or ['']))" \
+  > $(BUILD)/$(1)/bench/runs.txt
+@failed=0; number=0; \
+while IFS= read -r words; do \
+  number=$$((number + 1)); \
+  log=$(BUILD)/$(1)/bench/run$$number.log; \
+  if $(POPPY) sim -nospecify --timescale 1ns/1ps --top $(BENCH_TOP_$(1)) --seed 1 \
+       $(RTL_$(1)) $(BENCH_$(1)) $(SIMULATION_MODELS) +period_ns=$(PERIOD_$(1)) $$words \
+       > $$log 2> $$log.err && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+    echo "PASS $(1) bench run $$number: $${words:-default}"; \
+  else \
+    echo "FAIL $(1) bench run $$number: $${words:-default} (log $$log)"; tail -n 5 $$log $$log.err; failed=1; \
+  fi; \
+done < $(BUILD)/$(1)/bench/runs.txt; exit $$failed
+endef
+
+# Unit benches in the simulator
+# Each tb/unit/NAME.sv holds the bench NAME, which is built with the whole RTL and passes as above.
+define simulate_units
+@mkdir -p $(BUILD)/unit
+@failed=0; \
+for bench in $(UNIT_BENCHES); do \
+  name=$$(basename $$bench .sv); \
+  log=$(BUILD)/unit/$$name.log; \
+  if $(POPPY) sim -nospecify --timescale 1ns/1ps --top $$name --seed 1 \
+       $(RTL_gccd) $(BENCH_PACKAGES) $$bench $(SIMULATION_MODELS) > $$log 2> $$log.err \
+     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+    echo "PASS unit bench $$name"; \
+  else \
+    echo "FAIL unit bench $$name (log $$log)"; tail -n 5 $$log $$log.err; failed=1; \
+  fi; \
+done; exit $$failed
+endef
+
+# Equivalence of the synthesized netlist with the RTL
+# $(1): level. The checker refuses paths through links and inputs in its own folder, so the
+# job runs in the real build folder with copies of its inputs one folder below.
+define prove
+@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
+@$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(LANE_LIBERTY_$(1)),--lib $(lib)) \
+  $(if $(filter gccd,$(1)),--blackbox gccd_lane) -o $(BUILD)/$(1)/equiv/in/reference.v \
+  --findings $(BUILD)/$(1)/equiv/findings.txt $(RTL_$(1)) > $(BUILD)/$(1)/equiv/reference.log 2>&1 \
+  || { tail -n 20 $(BUILD)/$(1)/equiv/reference.log; exit 1; }
+@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/equiv/in/netlist.v
+@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/in/stages
+$(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/equiv/in/)
+@{ echo "input_paths:"; \
+   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+   echo "verilog_design1_top: '$(1)'"; \
+   echo "verilog_design2_top: '$(1)'"; \
+   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBERTY) $(addprefix in/,$(notdir $(LANE_LIBERTY_$(1)))),'$(lib)'))]"; \
+   echo "mode: replace"; \
+   echo "golden_x: free"; \
+   echo "coarse_cells: true"; \
+   echo "clock: [$(subst $(space),$(comma) ,$(CLOCKS_$(1)))]"; \
+   $(if $(filter gccd,$(1)),echo "control_rule: off";) \
+   echo "hints: ['in/stages']"; \
+   echo "report_json: 'report.json'"; \
+   echo "budget_wall_s: 3600"; } > $(BUILD)/$(1)/equiv/job.yaml
+@echo "equivalence of $(1), log in $(BUILD)/$(1)/equiv/equiv.log"
+@cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
+  || { tail -n 20 equiv.log; exit 1; }
+@tail -n 3 $(BUILD)/$(1)/equiv/equiv.log
+endef
+
+# The team's tools, the kit and the flow platform come with the machine image
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	for path in $(KIT_REF)/sg13g2_stdcell $(KIT_REF)/sg13g2_sram $(FLOW_HOME)/platforms/ihp-sg13g2 /opt/signoff/sdc.tcl; do \
+	  test -e $$path || { echo "missing from the machine image: $$path"; missing=1; }; \
+	done; \
+	exit $$missing
+
+# Four-state reset check and scan shift check
+# The scripts in tests/ put the testbench's name in place of {top}.
+CHECK_SIMULATOR = $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 --threads $(THREADS) \
+  --build-threads $(THREADS) -DFUNCTIONAL --top {top} $(SIMULATION_MODELS)
+
+.PHONY: xcheck-gccd_lane xcheck-gccd xcheck-netlist-gccd_lane xcheck-netlist-gccd scan-gccd_lane scan-gccd
+xcheck-gccd_lane xcheck-gccd: xcheck-%:
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/xcheck/run.py $*
+xcheck-netlist-gccd_lane: $(BUILD)/gccd_lane/1_synth.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/xcheck/run.py gccd_lane --netlist $<
+xcheck-netlist-gccd: $(BUILD)/gccd/1_synth.v $(BUILD)/gccd_lane/1_synth.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/xcheck/run.py gccd $(addprefix --netlist ,$^)
+scan-gccd_lane: $(BUILD)/gccd_lane/4_place.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd_lane --netlist $<
+scan-gccd: $(BUILD)/gccd/4_place.v $(BUILD)/gccd_lane/4_place.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd $(addprefix --netlist ,$^)
