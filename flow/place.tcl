@@ -42,3 +42,4 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

@@ -1,0 +1,241 @@
+# Homburg-GCCD: model, benches, layout flow and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+THREADS ?= 4
+BUILD := build
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Levels, lane first
+LEVELS := gccd_lane gccd
+
+# Sources, as each level's design description lists them
+json_value = $(shell $(PYTHON) -c "import json; value = json.load(open('designs/$(1).json'))$(2); print(value if isinstance(value, str) else ' '.join(value))")
+RTL_gccd_lane := $(call json_value,gccd_lane,['files'])
+RTL_gccd := $(call json_value,gccd,['files'])
+BENCH_gccd_lane := $(call json_value,gccd_lane,['bench']['files'])
+BENCH_gccd := $(call json_value,gccd,['bench']['files'])
+BENCH_TOP_gccd_lane := $(call json_value,gccd_lane,['bench']['top'])
+BENCH_TOP_gccd := $(call json_value,gccd,['bench']['top'])
+PERIOD_gccd_lane := 6.45
+PERIOD_gccd := 6.45
+CLOCKS_gccd_lane := clk
+CLOCKS_gccd := clk pclk
+
+UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
+BENCH_PACKAGES := $(wildcard tb/*_pkg.sv)
+
+SDC_gccd_lane := flow/constraints/gccd_lane.sdc
+SDC_gccd := flow/constraints/gccd.sdc
+SIGNOFF_PROCS := /opt/signoff/sdc.tcl
+
+# Lane views at the top, from the placed lane until the lane is routed
+LANE := $(BUILD)/gccd_lane
+LANE_CORNERS := slow typ fast
+LANE_ABSTRACT_STAGE ?= 4_place
+LANE_VIEWS := $(LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/gccd_lane_$(corner).lib)
+LANE_LIBERTY_gccd := $(LANE)/gccd_lane_slow.lib
+
+include tools/tools.mk
+
+# Layout scripts. A stage script counts for its own stage, and every other script in flow/ for all.
+STAGES := floorplan pdn place cts route final
+STAGE_SCRIPTS := $(foreach stage,$(STAGES) abstract picture,flow/$(stage).tcl)
+SHARED_FLOW = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.py)) $(wildcard flow/$(1)/*)
+
+# Signatures
+# A stage depends on a signature file that holds a hash of its inputs' content and of the tool's
+# version. The file is rewritten only when that hash changes, so new dates alone redo nothing.
+define signature
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# A stage passes only if it wrote each of its results anew.
+define written
+@for file in $(1); do \
+  if [ ! -s $$file ] || [ ! $$file -nt $< ]; then echo "the stage wrote no new $$file"; exit 1; fi; \
+done
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Rules for one level
+# $(1): level, $(2): extra inputs of its synthesis and layout (the lane's views at the top)
+define level_rules
+$(BUILD)/$(1)/1_synth.sig: $(RTL_$(1)) $(SYNTHESIS_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(SYNTHESIS_VERSION))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
+	$$(call synthesize,$(1))
+	$$(call written,$$@)
+
+$(BUILD)/$(1)/2_floorplan.sig: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sig
+	$$(call lay_out,$(1),floorplan,$(FLOORPLAN_CHECKS))
+	$$(call written,$$@)
+
+$(BUILD)/$(1)/3_pdn.sig: $(BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.sig
+	$$(call lay_out,$(1),pdn,$(PDN_CHECKS))
+	$$(call written,$$@)
+
+$(BUILD)/$(1)/4_place.sig: $(BUILD)/$(1)/3_pdn.odb flow/place.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/4_place.v &: $(BUILD)/$(1)/4_place.sig
+	$$(call lay_out,$(1),place,$(PLACE_CHECKS))
+	$$(call written,$(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/4_place.v)
+
+$(BUILD)/$(1)/5_cts.sig: $(BUILD)/$(1)/4_place.odb flow/cts.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sig
+	$$(call lay_out,$(1),cts,$(CTS_CHECKS))
+	$$(call written,$$@)
+
+$(BUILD)/$(1)/6_route.sig: $(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sig
+	$$(call lay_out,$(1),route,$(ROUTE_CHECKS))
+	$$(call written,$$@)
+
+$(BUILD)/$(1)/7_final.sig: $(BUILD)/$(1)/6_route.odb flow/final.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds &: $(BUILD)/$(1)/7_final.sig
+	$$(call lay_out,$(1),final,$(FINAL_CHECKS))
+	$$(call written,$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds)
+
+$(BUILD)/$(1)/$(1)_4_place.png: $(BUILD)/$(1)/4_place.def flow/picture.tcl
+	@echo "picture of $(1)"
+	@GCCD_DESIGN=$(1) GCCD_BUILD=$(BUILD)/$(1) GCCD_PICTURE_STAGE=4_place \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+route-$(1): $(BUILD)/$(1)/6_route.odb
+final-$(1): $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds
+picture-$(1): $(BUILD)/$(1)/$(1)_4_place.png
+
+bench-$(1):
+	$$(call simulate,$(1))
+
+equiv-$(1): $(BUILD)/$(1)/1_synth.v $(LANE_LIBERTY_$(1))
+	$$(call prove,$(1))
+
+early-$(1): $(BUILD)/$(1)/4_place.def
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def
+
+check-$(1): $(BUILD)/$(1)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py $(1) --def $(BUILD)/$(1)/4_place.def
+
+design-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+
+mutants-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only mutants
+
+signoff-$(1): final-$(1)
+	$(SIGNOFF) run signoff/$(1).toml
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1)
+.PHONY: early-$(1) check-$(1) design-$(1) mutants-$(1) signoff-$(1)
+endef
+
+$(eval $(call level_rules,gccd_lane,))
+$(eval $(call level_rules,gccd,$(LANE_VIEWS)))
+
+# The top's GDS takes in the lane's.
+$(BUILD)/gccd/7_final.sig: $(LANE)/7_final.gds
+
+# Lane abstract, one session a corner
+define lane_view
+$(LANE)/abstract_$(1).sig: $(LANE)/$(LANE_ABSTRACT_STAGE).odb flow/abstract.tcl $(call SHARED_FLOW,gccd_lane) $(LAYOUT_SCRIPTS) $(SDC_gccd_lane) $(SIGNOFF_PROCS) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(LANE)/gccd_lane_$(1).lib: $(LANE)/abstract_$(1).sig
+	$$(call lay_out,gccd_lane,abstract,,GCCD_CORNER=$(1) GCCD_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE),abstract_$(1))
+	$$(call written,$$@ $(LANE)/gccd_lane.lef)
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner))))
+$(LANE)/gccd_lane.lef: $(LANE)/gccd_lane_slow.lib
+	@test -s $@ || { echo "the lane's abstract wrote no $@"; exit 1; }
+
+# Whole steps
+.PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv mutants signoff ci clean
+help:
+	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv mutants ci signoff clean"
+	@echo "per level: synth-LEVEL floorplan-LEVEL ... signoff-LEVEL, with LEVEL one of $(LEVELS)"
+
+unit:
+	$(call simulate_units)
+
+model:
+	@rm -rf $(BUILD)/model_check && mkdir -p $(BUILD)/model_check/tests/cases
+	@cp -r model $(BUILD)/model_check/model
+	$(PYTHON) $(BUILD)/model_check/model/gen_cases.py
+	diff -r tests/cases $(BUILD)/model_check/tests/cases
+	@echo "the committed cases equal the model's"
+
+bench: $(foreach level,$(LEVELS),bench-$(level))
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstract: $(LANE_VIEWS)
+picture: $(foreach level,$(LEVELS),picture-$(level))
+early: $(foreach level,$(LEVELS),early-$(level))
+check: $(foreach level,$(LEVELS),check-$(level))
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
+
+# The sign-off runs go one after the other, lane first, since the top reads the lane's report.
+signoff:
+	$(MAKE) signoff-gccd_lane
+	$(MAKE) LANE_ABSTRACT_STAGE=7_final signoff-gccd
+
+# Continuous integration
+# The flow goes as far as the layout scripts reach, up to detailed routing. Each step runs even
+# where an earlier one failed. A failed step that signoff/pending lists under its own name (a key
+# without a colon, such as route-gccd) is open and does not fail the run.
+CI_LAYOUT := place
+ifneq ($(wildcard flow/cts.tcl),)
+CI_LAYOUT := cts
+ifneq ($(wildcard flow/route.tcl),)
+CI_LAYOUT := route
+endif
+endif
+CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
+            $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
+            abstract equiv-gccd $(CI_LAYOUT)-gccd early-gccd check-gccd
+ci:
+	@passed=0; failed=0; open=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "CI PASS $$step"; passed=$$((passed + 1)); \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "CI OPEN $$step (listed in signoff/pending)"; open=$$((open + 1)); \
+	  else \
+	    echo "CI FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "CI steps: $$passed passed, $$failed failed, $$open open"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff

@@ -1,0 +1,70 @@
+# Homburg-GCCD
+
+Homburg-GCCD is the two-dimensional generalized concatenated code (GCC) decoder of an archival
+optical read controller, built in IHP SG13G2 for 155 MHz. A codeword is a 128 x 128-bit array
+whose rows and columns lie in nested binary BCH codes over GF(2^8), with outer Reed-Solomon codes
+across the array. The top takes codewords from the read-channel detector as a 64-bit stream,
+stages them in SRAM, and hands each one to one of four identical lanes, which decode it in six
+passes that alternate between rows and columns. Finished codewords leave in arrival order as a
+64-bit stream with a status word, and an APB3 port holds the control and counter registers. The
+lane is hardened once and placed four times, so the design has two levels, `gccd_lane` and
+`gccd`.
+
+The specification is `doc/specification.rst`.
+
+## Building and testing
+
+The tools must be on the path: the sign-off command `signoff`, OpenROAD, the synthesis, layout,
+simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists with their
+versions, and the IHP SG13G2 PDK under `$PDK_ROOT`. Python 3 with NumPy runs the reference model.
+Everything is built under `build/`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: the checks that CI runs, listed below |
+| `make model` | regenerates the test cases from the reference model and compares them with `tests/cases/` |
+| `make bench` | runs the lane and top benches in the simulator |
+| `make unit` | runs the unit benches in `tb/unit/` in the simulator |
+| `make synth` | synthesizes the lane, then the top |
+| `make floorplan`, `make pdn`, `make place` | the layout stages of both levels, the lane first |
+| `make abstract` | the lane's LEF and Liberty views at the slow, typical and fast corners |
+| `make early` | `signoff run --early` on each placed level |
+| `make check` | the floorplan and scan check of each placed level |
+| `make equiv` | proves each synthesized netlist equal to its RTL |
+| `make mutants` | the sign-off command's mutant check on both benches |
+| `make signoff` | every level to GDS, then the whole sign-off run, lane first |
+
+Each target also exists for one level, as in `make place-gccd_lane` or `make early-gccd`. A stage
+is redone only when the content of its inputs changes, and `THREADS` (4 by default) sets the
+threads of each tool.
+
+`make ci` runs these steps, each one even where an earlier one failed:
+
+1. The sign-off command's lock, design and bench checks on both levels.
+2. The proof that the lane's synthesized netlist equals its RTL.
+3. The lane's flow at full size, as far as the layout scripts reach (up to detailed routing),
+   with `signoff run --early` on its placed DEF and the floorplan check.
+4. The lane's abstract, then steps 2 and 3 for the top.
+
+A layout stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and
+from routing on also on an unrouted net, a router DRC violation or negative slack. The early
+sign-off run fails on a constraint that matches nothing. A known miss stands in
+`signoff/pending` with its figure until it is closed. The sign-off command reads its own rows
+there, and a row keyed by a step's name (such as `route-gccd`) keeps that step from failing CI.
+
+## Targets
+
+| Requirement | Target | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner (1.08 V, 125 C) | 155 MHz (6.45 ns) | not yet measured | |
+| APB clock | 50 MHz (20 ns) | not yet measured | |
+| Scan shift clock | 25 MHz (40 ns) | not yet measured | |
+| Lane cycles per codeword at D = 4 | at most 1,120 | not yet measured | |
+| Lane size | about 29,000 cells and four SRAMs | not yet measured | |
+| Top size | about 18,000 own cells and eight SRAMs | not yet measured | |
+| Lane utilization | 62% | not yet measured | |
+| Channels between lanes | at most 50 um | not yet measured | |
+| Static IR drop | 2% per rail (1% lane, 1% top) | not yet measured | |
+| Sign-off | SIGNOFF PASS at both levels | not yet measured | |
+
+The design is not signed off yet.
