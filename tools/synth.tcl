@@ -74,16 +74,17 @@ link_design
 read_sdc -read_dir /opt/signoff $::env(GCCD_SDC)
 
 # Clock gates
-# Each gccd_clock_gate holds its cell as u_cell. A gate whose enable is constant would be removed
-# with its test enable, so every one is kept as placed.
-set clock_gates {}
+# Each gccd_clock_gate and gccd_test_mux holds its cell as u_cell. A gate whose enable is constant
+# would be removed with its test enable, and a bypass mux would be folded into logic that lets the
+# raw reset through, so every one is kept as placed.
+set kept_cells {}
 foreach cell [get_cells -hierarchical -quiet *u_cell] {
-    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
-        lappend clock_gates $cell
+    if {[get_property $cell ref_name] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
+        lappend kept_cells $cell
     }
 }
-if {[llength $clock_gates]} {
-    set_dont_touch $clock_gates
+if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
 }
 
 synthesize -stages $build_dir/synth_stages
