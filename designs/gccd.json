@@ -13,6 +13,7 @@
     "rtl/gccd_apb_regs.sv",
     "rtl/gccd_event_sync.sv",
     "rtl/gccd_reset_sync.sv",
+    "rtl/gccd_test_mux.sv",
     "rtl/gccd_sync.sv",
     "rtl/gccd_lane.sv",
     "rtl/gccd_lane_ctrl.sv",

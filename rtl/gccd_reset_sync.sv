@@ -18,9 +18,13 @@ module gccd_reset_sync (
     .q    (released)
   );
 
-  // Scan takes every reset from its pin. We use an AND-OR rather than a mux, because a
-  // mux in a reset path can glitch. released is never high while rst_n is low, so in
-  // functional mode the output is released alone.
-  assign sync_rst_n = rst_n && (test_mode || released);
+  // Scan takes every reset from its pin. The bypass is a kept kit mux, so in
+  // functional mode only the synchronized release reaches the flops.
+  gccd_test_mux u_bypass (
+    .functional(released),
+    .test      (rst_n),
+    .test_mode (test_mode),
+    .selected  (sync_rst_n)
+  );
 
 endmodule
