@@ -1,7 +1,7 @@
 package gccd_pkg;
 
-  // Decoder units per lane
-  localparam int D = 4;
+  // Decoder units per lane, set from the first synthesis
+  localparam int D = 1;
 
   localparam int LANES = 4;
   localparam int LINE_BITS = 128;
@@ -18,6 +18,10 @@ package gccd_pkg;
   // Outer Reed-Solomon strengths
   localparam int RS_T3 = 3;
   localparam int RS_T5 = 2;
+
+  // Fixed latencies of the BCH units, which the lane's row delay line follows
+  localparam int BCH_SYNDROME_LATENCY = 2;
+  localparam int BCH_DECODER_LATENCY = 6;
 
   localparam int CORRECTED_BITS = 10;
   localparam int LANE_STATUS_BITS = CORRECTED_BITS + 1;
