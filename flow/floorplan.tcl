@@ -18,6 +18,13 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
+# The core snaps to whole rows and sites, so the macros and pins take its edges as built.
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($dbu)}]
+
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 follow the site and row pitches.
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

@@ -2,8 +2,8 @@
 
 # Outline: two edge gaps, four lanes, two lane channels and a top region of 1000.32 um across,
 # and the lanes' height with a channel of rows along the north edge
-set die_width 7620.48
-set die_height 1693.44
+set die_width 6931.20
+set die_height 1540.14
 set core_margin_x 4.80
 set core_margin_y 3.78
 

@@ -1,8 +1,8 @@
 # Layout settings of the lane
 
 # Outline, for 62% of the core with scan flops and SRAMs, and a strip of 4.5:1 at the top
-set die_width 1614.72
-set die_height 1651.86
+set die_width 1442.40
+set die_height 1498.56
 set core_margin_x 4.80
 set core_margin_y 3.78
 set target_utilization 62
