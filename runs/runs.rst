@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that reached a stage. Setup figures are at the slow corner in
+func mode; before the clock tree they use ideal clocks and placement parasitics.
+Records of the runs that decided something are in the files named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - before 28e9e8f
+     - lane, D = 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 1,422,836
+     - r01_first_synthesis
+   * - synth-5
+     - 0924502
+     - lane, D = 1
+     - synthesis
+     - -1.079 (ideal, before repair)
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - 1,133,524
+     - r01_first_synthesis
+   * - place-1
+     - before 28e9e8f
+     - lane, D = 4
+     - placement
+     - +0.008
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,636,044 (cells and SRAMs)
+     - r02_first_placement
+   * - place-1
+     - before 28e9e8f
+     - top, D = 4
+     - placement
+     - +0.202
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - r02_first_placement
+   * - place-3
+     - 5c61cdc
+     - lane, D = 1
+     - placement
+     - +0.176
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,377,388 (cells and SRAMs)
+     - r02_first_placement
+   * - place-3
+     - 5c61cdc
+     - top, D = 1
+     - placement
+     - +0.382
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 10,608,000 core, 87.4% used
+     - r02_first_placement
