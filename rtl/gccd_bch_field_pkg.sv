@@ -54,15 +54,34 @@ package gccd_bch_field_pkg;
     return {middle ^ low, low ^ subfield_scale(high)};
   endfunction
 
-  // Inverse through the norm into GF(16), inverse of 0 is 0
-  function automatic logic [7:0] tower_inverse(input logic [7:0] a);
-    logic [3:0] norm;
-    logic [3:0] norm_inverse;
-    norm = subfield_scale(subfield_multiply(a[7:4], a[7:4]))
+  function automatic logic [3:0] subfield_power(input logic [3:0] a, input int exponent);
+    logic [3:0] result;
+    result = 4'h1;
+    for (int step = 0; step < exponent; step++) begin
+      result = subfield_multiply(result, a);
+    end
+    return result;
+  endfunction
+
+  // Norm a^17 = a a^16 into GF(16), where a^16 is the conjugate {high, high + low}
+  function automatic logic [3:0] tower_norm(input logic [7:0] a);
+    return subfield_scale(subfield_multiply(a[7:4], a[7:4]))
          ^ subfield_multiply(a[7:4], a[3:0])
          ^ subfield_multiply(a[3:0], a[3:0]);
-    norm_inverse = subfield_inverse(norm);
-    return {subfield_multiply(a[7:4], norm_inverse), subfield_multiply(a[7:4] ^ a[3:0], norm_inverse)};
+  endfunction
+
+  function automatic logic [7:0] tower_conjugate(input logic [7:0] a);
+    return {a[7:4], a[7:4] ^ a[3:0]};
+  endfunction
+
+  // GF(256) element times a GF(16) element
+  function automatic logic [7:0] tower_scale(input logic [7:0] a, input logic [3:0] scalar);
+    return {subfield_multiply(a[7:4], scalar), subfield_multiply(a[3:0], scalar)};
+  endfunction
+
+  // Inverse a^16 / a^17, inverse of 0 is 0
+  function automatic logic [7:0] tower_inverse(input logic [7:0] a);
+    return tower_scale(tower_conjugate(a), subfield_inverse(tower_norm(a)));
   endfunction
 
   function automatic logic [7:0] tower_power(input logic [7:0] a, input int exponent);
@@ -146,6 +165,28 @@ package gccd_bch_field_pkg;
 
   function automatic logic [7:0] tower_square(input logic [7:0] a);
     return apply_columns(a, SQUARE);
+  endfunction
+
+  function automatic columns_t build_frobenius(input int squarings);
+    columns_t columns;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      columns[bit_index] = 8'h01 << bit_index;
+      for (int step = 0; step < squarings; step++) begin
+        columns[bit_index] = tower_square(columns[bit_index]);
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam columns_t FOURTH_POWER = build_frobenius(2);
+  localparam columns_t EIGHTH_POWER = build_frobenius(3);
+
+  function automatic logic [7:0] tower_fourth_power(input logic [7:0] a);
+    return apply_columns(a, FOURTH_POWER);
+  endfunction
+
+  function automatic logic [7:0] tower_eighth_power(input logic [7:0] a);
+    return apply_columns(a, EIGHTH_POWER);
   endfunction
 
   function automatic columns_t build_square_root();

@@ -21,7 +21,7 @@ package gccd_pkg;
 
   // Fixed latencies of the BCH units, which the lane's row delay line follows
   localparam int BCH_SYNDROME_LATENCY = 2;
-  localparam int BCH_DECODER_LATENCY = 6;
+  localparam int BCH_DECODER_LATENCY = 7;
 
   localparam int CORRECTED_BITS = 10;
   localparam int LANE_STATUS_BITS = CORRECTED_BITS + 1;

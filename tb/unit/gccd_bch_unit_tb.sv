@@ -1,8 +1,8 @@
 // Unit testbench of the BCH syndrome front end and decoder back end
 module gccd_bch_unit_tb;
 
-  localparam int DECODER_LATENCY = 6;
-  localparam int SYNDROME_LATENCY = 2;
+  localparam int DECODER_LATENCY = gccd_pkg::BCH_DECODER_LATENCY;
+  localparam int SYNDROME_LATENCY = gccd_pkg::BCH_SYNDROME_LATENCY;
   localparam int TAG_WIDTH = 20;
   parameter int WATCHDOG_CYCLES = 2_000_000;
   localparam int REPORT_LIMIT = 10;
