@@ -1,8 +1,10 @@
 // Outer Reed-Solomon decoder of one coset vector, T = 2 or 3.
-// We run Berlekamp-Massey on the 2T syndromes at two cycles an iteration, search the 128
-// line indices ten a cycle, and take each root's value by Forney's rule in a four-stage
-// pipeline that starts while the search goes on. Done comes exactly LATENCY cycles after
-// start (31 at T = 3, 26 at T = 2), and the results hold until the next start.
+// We solve the key equation by the inversionless Berlekamp-Massey form, two cycles an iteration
+// with the discrepancy registered between them, and then form Omega on the same multipliers.
+// The search tries the 128 line indices eight a cycle, and each root it finds goes through a
+// six-stage Forney pipeline that reuses those multipliers and inverts Lambda' in two halves.
+// Done comes exactly LATENCY = 5T + 24 cycles after start (39 at T = 3, 34 at T = 2), and the
+// results hold until the next start.
 module gccd_rs_decoder #(
   parameter int T = 3
 ) (
@@ -21,57 +23,51 @@ module gccd_rs_decoder #(
   import gccd_gf_pkg::*;
   import gccd_rs_pkg::*;
 
-  localparam int SEARCH_WIDTH = 10;
-  localparam int SEARCH_GROUPS = (128 + SEARCH_WIDTH - 1) / SEARCH_WIDTH;
-  localparam int LAST_UPDATE = 4 * T - 2;
-  localparam int SEARCH_FIRST = LAST_UPDATE + 1;
-  localparam int SEARCH_LAST = SEARCH_FIRST + SEARCH_GROUPS - 1;
-  localparam int CAPTURE_LAST = SEARCH_LAST + 1;
-  localparam int LATENCY = CAPTURE_LAST + T + 4;
+  localparam int SEARCH_WIDTH = 8;
+  localparam int SEARCH_GROUPS = 128 / SEARCH_WIDTH;
+  localparam int RING = 2 * T + 1;
+  localparam int LAST_UPDATE = 4 * T;
+  localparam int EVALUATOR_FIRST = LAST_UPDATE + 2;
+  localparam int EVALUATOR_LAST = LAST_UPDATE + T + 1;
+  localparam int RANK_FIRST = LAST_UPDATE + 2;
+  localparam int RANK_LAST = RANK_FIRST + SEARCH_GROUPS - 1;
+  localparam int LATENCY = RANK_LAST + T + 7;
 
-  // The evaluation point of line index k is alpha^(k + 128). We take the power for the
-  // upper four bits of k from a table and add the lower three by constant multipliers.
-  function automatic logic [15:0][7:0] locator_bases();
-    logic [15:0][7:0] bases;
-    for (int high = 0; high < 16; high++) begin
-      bases[high] = ALPHA[(8 * high + 128) % 255];
+  // Evaluation point alpha^(k + 128) of line index k
+  function automatic logic [127:0][7:0] point_table();
+    logic [127:0][7:0] points;
+    for (int index = 0; index < 128; index++) begin
+      points[index] = ALPHA[(index + 128) % 255];
     end
-    return bases;
+    return points;
   endfunction
 
-  localparam logic [15:0][7:0] LOCATOR_BASE = locator_bases();
-
-  function automatic logic [7:0] locator_of(input logic [6:0] index);
-    logic [7:0] point;
-    point = LOCATOR_BASE[index[6:3]];
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      if (index[bit_index]) begin
-        point = gf_mul(point, ALPHA[1 << bit_index]);
-      end
-    end
-    return point;
-  endfunction
+  localparam logic [127:0][7:0] POINTS = point_table();
 
   function automatic logic in_range(input logic [5:0] value, input int low, input int high);
     return int'(value) >= low && int'(value) <= high;
   endfunction
 
   // Sequencing
-  // The phase flags are decoded from the next step and registered, to keep the decode
-  // off the multiplier paths.
+  // Step 1 sets up and takes the first discrepancy, which is S_1. Iteration r updates in step
+  // 2r + 2, and the discrepancy of iteration r + 1 follows in step 2r + 3. The evaluator takes
+  // T steps from the second step after the last update, when the ring is back in line. The
+  // phase flags are decoded from the next step and registered.
   logic [5:0] step;
   logic [5:0] step_next;
   logic       busy_next;
   logic       first_step;
-  logic       update_step;
   logic       discrepancy_step;
+  logic       update_step;
+  logic       lambda_load;
+  logic       ring_double;
+  logic       tap_shift;
+  logic       taps_clear;
   logic       evaluator_step;
-  logic       evaluator_first;
-  logic       rotate_step;
-  logic       search_last;
-  logic       capture_step;
+  logic [T:0] gamma_select;
+  logic [T:1] point_select;
+  logic       rank_step;
   logic       finish_step;
-  logic [2:0] iteration;
 
   always_comb begin
     if (start) begin
@@ -89,261 +85,222 @@ module gccd_rs_decoder #(
       step <= '0;
       busy <= 1'b0;
       first_step <= 1'b0;
-      update_step <= 1'b0;
       discrepancy_step <= 1'b0;
+      update_step <= 1'b0;
+      lambda_load <= 1'b0;
+      ring_double <= 1'b0;
+      tap_shift <= 1'b0;
+      taps_clear <= 1'b0;
       evaluator_step <= 1'b0;
-      evaluator_first <= 1'b0;
-      rotate_step <= 1'b0;
-      search_last <= 1'b0;
-      capture_step <= 1'b0;
+      gamma_select <= '0;
+      point_select <= '0;
+      rank_step <= 1'b0;
       finish_step <= 1'b0;
     end else begin
       step <= step_next;
       busy <= busy_next;
       first_step <= busy_next && step_next == 6'd1;
-      update_step <= busy_next && in_range(step_next, 2, LAST_UPDATE) && !step_next[0];
       discrepancy_step <= busy_next && in_range(step_next, 3, LAST_UPDATE - 1) && step_next[0];
-      evaluator_step <= busy_next && in_range(step_next, SEARCH_FIRST + 1, SEARCH_FIRST + T - 1);
-      evaluator_first <= busy_next && int'(step_next) == SEARCH_FIRST + 1;
-      rotate_step <= busy_next && (step_next == 6'd1 || (in_range(step_next, 2, LAST_UPDATE) && !step_next[0])
-                                   || in_range(step_next, SEARCH_FIRST, SEARCH_FIRST + T - 2));
-      search_last <= busy_next && int'(step_next) == SEARCH_LAST;
-      capture_step <= busy_next && in_range(step_next, SEARCH_FIRST + 1, CAPTURE_LAST);
+      update_step <= busy_next && in_range(step_next, 2, LAST_UPDATE) && !step_next[0];
+      lambda_load <= busy_next && (step_next == 6'd1 || in_range(step_next, 2, LAST_UPDATE) && !step_next[0]);
+      ring_double <= busy_next && int'(step_next) > LAST_UPDATE;
+      tap_shift <= busy_next && (in_range(step_next, 2, LAST_UPDATE) && !step_next[0]
+                                 || in_range(step_next, EVALUATOR_FIRST, EVALUATOR_LAST));
+      taps_clear <= busy_next && (step_next == 6'd1 || int'(step_next) == LAST_UPDATE);
+      evaluator_step <= busy_next && in_range(step_next, EVALUATOR_FIRST, EVALUATOR_LAST);
+      // Each multiplier has its own copy of the operand selects, so that no copy drives more
+      // than 16 pins.
+      gamma_select <= {(T + 1){busy_next && in_range(step_next, 2, LAST_UPDATE) && !step_next[0]}};
+      point_select <= {T{busy_next && int'(step_next) > EVALUATOR_LAST}};
+      rank_step <= busy_next && in_range(step_next, RANK_FIRST, RANK_LAST);
       finish_step <= busy_next && int'(step_next) == LATENCY - 1;
     end
   end
 
-  // Iteration r updates at step 2r
-  assign iteration = step[3:1];
-
   // Key equation state
-  // The syndromes rotate once an iteration, so that S_(r+1) down to S_(r-2) always sit
-  // at the same places. The discrepancy register is the only input of the inverse.
-  logic [2*T-1:0][7:0] syndrome;
-  logic [T:1][7:0]     lambda;
-  logic [T:1][7:0]     lambda_load;
-  logic [T:1][7:0]     auxiliary;
+  // The syndromes sit in a ring of 2T + 1 places, S_j at place 2j - 3 (mod 2T + 1) with one
+  // place spare, and the ring turns by one place every cycle. It never holds, so that start is
+  // the only select that the port drives. Two turns make an iteration, so the discrepancy of
+  // iteration r finds S_(r+1-i) at place 2T - 2i, and tap i is masked until r reaches i. After
+  // the last update the ring turns by two, which brings S_1 back to tap 0 one step later, and
+  // the evaluator then goes through the same taps once a cycle.
+  logic [RING-1:0][7:0] ring;
+  logic [RING-1:0][7:0] ring_loaded;
+  logic [T:1]          tap_valid;
+  logic [T:0][7:0]     lambda;
+  logic [T:0][7:0]     lambda_next;
+  logic [T-1:0][7:0]   auxiliary;
+  logic [7:0]          gamma;
   logic [7:0]          discrepancy;
-  logic [7:0]          inverse;
-  logic                scale_pending;
-  logic [2:0]          length;
+  logic                length_short;
   logic                lengthen;
-  logic [T-1:1][7:0]   evaluator;
+  logic [2:0]          length;
+  logic [2:0]          iteration;
 
-  // Root state
-  logic [SEARCH_WIDTH-1:0] roots;
-  logic [2:0]              root_count;
-  logic [6:0]              capture_base;
-  logic [T-1:0]            nth_valid;
-  logic [T-1:0][3:0]       nth_position;
-  logic [T-1:0]            slot_write;
-  logic [T-1:0][6:0]       slot_index;
-  logic [2:0]              roots_found;
+  // Shared multipliers
+  // Lambda_i times a tap gives the discrepancy and the evaluator, times gamma the update,
+  // and the odd ones times a power of the point give Lambda' in the Forney pipeline. The
+  // auxiliary register is free after the last update, so it holds Omega, and its products
+  // give Omega at the point.
+  logic [T:0][7:0] tap;
+  logic [T-1:0][7:0] point_power;
+  logic [T:0][7:0] lambda_operand;
+  logic [T:0][7:0] lambda_product;
+  logic [T:1][7:0] auxiliary_operand;
+  logic [T:1][7:0] auxiliary_product;
+  logic [7:0]      tap_sum;
+  logic [7:0]      omega_at_point;
+  logic [7:0]      derivative_at_point;
+  logic [7:0]      point;
 
-  // Forney pipeline
-  logic [1:0]      forney_next;
-  logic            forney_start;
-  logic [3:1]      forney_valid;
-  logic [3:1][1:0] forney_slot;
-  logic [6:0]      forney_index;
-  logic [7:0]      locator;
-  logic [2:1][7:0] locator_power;
-  logic [7:0]      omega_at_root;
-  logic [7:0]      omega_held;
-  logic [7:0]      omega_sum;
-  logic [7:0]      derivative_sum;
+  always_comb begin
+    ring_loaded = '0;
+    for (int j = 1; j <= 2 * T; j++) begin
+      ring_loaded[(2 * j - 3 + RING) % RING] = syndromes[j-1];
+    end
+  end
 
-  // Multipliers
-  logic [T:1][7:0] dot_syndrome;
-  logic [7:0]      newest_syndrome;
-  logic [T:1][7:0] dot_product;
-  logic [7:0]      dot_sum;
-  logic [T:2][7:0] scale_left;
-  logic [T:2][7:0] scale_product;
-  logic [7:0]      inverse_out;
-
-  assign newest_syndrome = syndrome[0];
-
+  assign tap[0] = ring[2*T];
   for (genvar i = 1; i <= T; i++) begin : g_tap
-    assign dot_syndrome[i] = syndrome[2*T-i];
+    assign tap[i] = tap_valid[i] ? ring[2*T-2*i] : 8'h00;
   end
 
-  assign locator_power[1] = locator;
-  assign locator_power[2] = gf_square_linear(locator);
+  assign point_power[0] = 8'h01;
+  assign point_power[1] = point;
+  if (T > 2) begin : g_point_square
+    assign point_power[2] = gf_square_linear(point);
+  end
 
-  // Dot multipliers
-  for (genvar i = 1; i <= T; i++) begin : g_dot
-    logic [7:0] forney_left;
-    logic [7:0] forney_right;
-    logic       masked;
-    logic [7:0] left;
-    logic [7:0] right;
-
-    if (i < T) begin : g_omega
-      assign forney_left = evaluator[i];
-      assign forney_right = locator_power[i];
-    end else if (i % 2 == 1) begin : g_derivative
-      assign forney_left = lambda[i];
-      assign forney_right = locator_power[i-1];
-    end else begin : g_idle
-      assign forney_left = 8'h00;
-      assign forney_right = 8'h00;
-    end
-
-    // Omega_k must not see the syndromes that rotated round past S_1
-    if (i >= 3) begin : g_mask_always
-      assign masked = evaluator_step;
-    end else if (i == 2) begin : g_mask_first
-      assign masked = evaluator_first;
-    end else begin : g_mask_never
-      assign masked = 1'b0;
-    end
-
-    always_comb begin
-      if (forney_valid[1]) begin
-        left = forney_left;
-        right = forney_right;
-      end else if (update_step) begin
-        left = discrepancy;
-        right = auxiliary[i];
-      end else if (masked) begin
-        left = 8'h00;
-        right = dot_syndrome[i];
-      end else begin
-        left = lambda[i];
-        right = dot_syndrome[i];
+  for (genvar i = 0; i <= T; i++) begin : g_lambda_product
+    if (i % 2 == 1) begin : g_odd
+      always_comb begin
+        if (gamma_select[i]) begin
+          lambda_operand[i] = gamma;
+        end else if (point_select[i]) begin
+          lambda_operand[i] = point_power[i-1];
+        end else begin
+          lambda_operand[i] = tap[i];
+        end
       end
+    end else begin : g_even
+      assign lambda_operand[i] = gamma_select[i] ? gamma : tap[i];
     end
+    assign lambda_product[i] = gf_mul(lambda[i], lambda_operand[i]);
+  end
 
-    assign dot_product[i] = gf_mul(left, right);
+  for (genvar i = 1; i <= T; i++) begin : g_auxiliary_product
+    assign auxiliary_operand[i] = point_select[i] ? point_power[i-1] : discrepancy;
+    assign auxiliary_product[i] = gf_mul(auxiliary[i-1], auxiliary_operand[i]);
   end
 
   always_comb begin
-    dot_sum = newest_syndrome;
+    tap_sum = 8'h00;
+    for (int i = 0; i <= T; i++) begin
+      tap_sum = tap_sum ^ lambda_product[i];
+    end
+    omega_at_point = 8'h00;
     for (int i = 1; i <= T; i++) begin
-      dot_sum = dot_sum ^ dot_product[i];
+      omega_at_point = omega_at_point ^ auxiliary_product[i];
+    end
+    derivative_at_point = 8'h00;
+    for (int i = 1; i <= T; i = i + 2) begin
+      derivative_at_point = derivative_at_point ^ lambda_product[i];
     end
   end
 
-  // Scale multipliers
-  always_comb begin
-    for (int i = 2; i <= T; i++) begin
-      scale_left[i] = auxiliary[i];
-    end
-    if (forney_valid[3]) begin
-      scale_left[2] = omega_held;
-    end
-    for (int i = 2; i <= T; i++) begin
-      scale_product[i] = gf_mul(scale_left[i], inverse);
-    end
-  end
-
-  assign inverse_out = gf_inverse(discrepancy);
+  assign lengthen = discrepancy != 8'h00 && length_short;
 
   // Locator after the step
-  // The first step does iteration 0 outright, because its discrepancy is S_1.
   always_comb begin
     if (first_step) begin
-      lambda_load = '0;
-      lambda_load[1] = syndrome[0];
+      lambda_next = '0;
+      lambda_next[0] = 8'h01;
     end else begin
+      lambda_next[0] = lambda_product[0];
       for (int i = 1; i <= T; i++) begin
-        lambda_load[i] = lambda[i] ^ dot_product[i];
+        lambda_next[i] = lambda_product[i] ^ auxiliary_product[i];
       end
     end
   end
-
-  assign lengthen = discrepancy != 8'h00 && {length, 1'b0} <= {1'b0, iteration};
 
   always_ff @(posedge clk) begin
     if (start) begin
-      syndrome <= syndromes;
-    end else if (rotate_step) begin
-      syndrome <= {syndrome[0], syndrome[2*T-1:1]};
+      ring <= ring_loaded;
+    end else if (ring_double) begin
+      ring <= {ring[1:0], ring[RING-1:2]};
+    end else begin
+      ring <= {ring[0], ring[RING-1:1]};
     end
 
-    if (first_step || update_step) begin
-      lambda <= lambda_load;
+    if (taps_clear) begin
+      tap_valid <= '0;
+    end else if (tap_shift) begin
+      tap_valid <= {tap_valid[T-1:1], 1'b1};
     end
 
-    if (start) begin
-      discrepancy <= syndromes[0];
-    end else if (first_step) begin
-      discrepancy <= syndrome[1] ^ gf_square_linear(syndrome[0]);
+    if (lambda_load) begin
+      lambda <= lambda_next;
+    end
+
+    // Omega_k for k = 0 .. T-1 arrives in that order
+    if (first_step) begin
+      auxiliary <= '0;
+      auxiliary[0] <= 8'h01;
+      gamma <= 8'h01;
+    end else if (update_step && lengthen) begin
+      auxiliary <= lambda[T-1:0];
+      gamma <= discrepancy;
+    end else if (update_step) begin
+      auxiliary <= {auxiliary[T-2:0], 8'h00};
+    end else if (evaluator_step) begin
+      auxiliary <= {tap_sum, auxiliary[T-1:1]};
+    end
+
+    // The length test is registered with the discrepancy and the zero test left to the
+    // update, to keep both off the end of the multiplier tree.
+    if (first_step) begin
+      discrepancy <= tap[0];
+      length_short <= 1'b1;
     end else if (discrepancy_step) begin
-      discrepancy <= dot_sum;
-    end else if (forney_valid[1]) begin
-      discrepancy <= derivative_sum;
+      discrepancy <= tap_sum;
+      length_short <= {length, 1'b0} <= {1'b0, iteration};
     end
 
     if (first_step) begin
-      auxiliary <= '0;
-      auxiliary[1] <= inverse_out;
-      auxiliary[2] <= {7'd0, syndrome[0] == 8'h00};
-    end else if (update_step && lengthen) begin
-      auxiliary[1] <= 8'h01;
-      for (int i = 2; i <= T; i++) begin
-        auxiliary[i] <= lambda[i-1];
-      end
-    end else if (update_step) begin
-      auxiliary[1] <= 8'h00;
-      for (int i = 2; i <= T; i++) begin
-        auxiliary[i] <= auxiliary[i-1];
-      end
-    end else if (discrepancy_step && scale_pending) begin
-      auxiliary[1] <= inverse;
-      for (int i = 2; i <= T; i++) begin
-        auxiliary[i] <= scale_product[i];
-      end
-    end
-
-    inverse <= inverse_out;
-
-    if (evaluator_step) begin
-      for (int k = 1; k < T - 1; k++) begin
-        evaluator[k] <= evaluator[k+1];
-      end
-      evaluator[T-1] <= dot_sum;
-    end
-
-    // Forney stages 1 to 3
-    // Lambda' at the root goes through the discrepancy register to the inverse.
-    locator <= locator_of(forney_index);
-    omega_at_root <= omega_sum;
-    omega_held <= omega_at_root;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       length <= '0;
-      scale_pending <= 1'b0;
-    end else if (first_step) begin
-      length <= {2'd0, syndrome[0] != 8'h00};
-      scale_pending <= 1'b0;
-    end else if (update_step && lengthen) begin
-      length <= iteration + 3'd1 - length;
-      scale_pending <= 1'b1;
-    end else if (discrepancy_step) begin
-      scale_pending <= 1'b0;
+      iteration <= '0;
+    end else if (update_step) begin
+      if (lengthen) begin
+        length <= iteration + 3'd1 - length;
+      end
+      iteration <= iteration + 3'd1;
     end
   end
 
   // Search
+  logic [SEARCH_WIDTH-1:0] roots;
+
   gccd_rs_chien #(
     .T(T),
-    .WIDTH(SEARCH_WIDTH),
-    .GROUPS(SEARCH_GROUPS)
+    .WIDTH(SEARCH_WIDTH)
   ) u_chien (
     .clk(clk),
-    .load(first_step || update_step),
-    .coefficients(lambda_load),
-    .last(search_last),
+    .load(lambda_load),
+    .coefficients(lambda_next[T:1]),
+    .constant_term(lambda[0]),
     .roots(roots)
   );
 
-  // Roots of the group in order
-  // A locator of degree T or less has at most T roots, so the n-th root of a group goes
-  // to slot root_count + n and no slot is ever lost.
+  // Rank the roots of a group
+  // A locator of degree T or less with a nonzero constant term has at most T roots, so only
+  // the first T of a group are kept, and the n-th of them goes to slot root_count + n.
+  logic [T-1:0]      nth_valid;
+  logic [T-1:0][2:0] nth_position;
+  logic [3:0]        search_group;
+  logic [T-1:0]      ranked_valid;
+  logic [T-1:0][2:0] ranked_position;
+  logic [3:0]        ranked_group;
+
   always_comb begin
     logic [2:0] below;
     nth_valid = '0;
@@ -353,49 +310,84 @@ module gccd_rs_decoder #(
       for (int n = 0; n < T; n++) begin
         if (roots[j] && int'(below) == n) begin
           nth_valid[n] = 1'b1;
-          nth_position[n] = nth_position[n] | 4'(j);
+          nth_position[n] = 3'(j);
         end
       end
       below = below + {2'd0, roots[j]};
     end
-    roots_found = below;
   end
+
+  always_ff @(posedge clk) begin
+    ranked_position <= nth_position;
+    ranked_group <= search_group;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ranked_valid <= '0;
+      search_group <= '0;
+    end else if (rank_step) begin
+      ranked_valid <= nth_valid;
+      search_group <= search_group + 4'd1;
+    end else begin
+      ranked_valid <= '0;
+      search_group <= '0;
+    end
+  end
+
+  // Place the ranked roots
+  logic [1:0]        root_count;
+  logic [1:0]        ranked_count;
+  logic [T-1:0]      slot_write;
+  logic [T-1:0][6:0] slot_index;
 
   always_comb begin
     slot_write = '0;
     slot_index = '0;
+    ranked_count = 2'd0;
+    for (int n = 0; n < T; n++) begin
+      ranked_count = ranked_count + {1'b0, ranked_valid[n]};
+    end
     for (int s = 0; s < T; s++) begin
       for (int n = 0; n <= s; n++) begin
         if (int'(root_count) + n == s) begin
-          slot_write[s] = nth_valid[n];
-          slot_index[s] = capture_base + 7'(nth_position[n]);
+          slot_write[s] = ranked_valid[n];
+          slot_index[s] = {ranked_group, ranked_position[n]};
         end
       end
     end
   end
 
-  // Forney terms
-  assign forney_start = busy && {1'b0, forney_next} < root_count;
+  // Forney pipeline
+  // Stage 1 picks the next root, stage 2 looks up its point, stage 3 evaluates Omega and
+  // Lambda' there, stages 4 and 5 invert Lambda', and stage 6 writes the value.
+  logic [1:0]      forney_next;
+  logic            forney_issue;
+  logic [6:0]      forney_index;
+  logic [5:1]      forney_valid;
+  logic [1:0]      value_slot;
+  logic [7:0]      numerator;
+  logic [7:0]      derivative;
+  logic [2:1][7:0] numerator_held;
+  logic [11:0]     inverse_half;
+  logic [7:0]      inverse;
 
-  always_comb begin
-    forney_index = error_index[0];
+  assign forney_issue = forney_next < root_count;
+
+  always_ff @(posedge clk) begin
+    forney_index <= error_index[0];
     for (int s = 1; s < T; s++) begin
       if (int'(forney_next) == s) begin
-        forney_index = error_index[s];
+        forney_index <= error_index[s];
       end
     end
-  end
-
-  // Omega_0 is S_1, which the rotation leaves at place T + 1
-  always_comb begin
-    omega_sum = syndrome[T+1];
-    for (int i = 1; i < T; i++) begin
-      omega_sum = omega_sum ^ dot_product[i];
-    end
-    derivative_sum = lambda[1];
-    if (T % 2 == 1) begin
-      derivative_sum = derivative_sum ^ dot_product[T];
-    end
+    point <= POINTS[forney_index];
+    numerator <= omega_at_point;
+    derivative <= derivative_at_point;
+    inverse_half <= inverse_front(derivative);
+    numerator_held[1] <= numerator;
+    inverse <= inverse_back(inverse_half);
+    numerator_held[2] <= numerator_held[1];
   end
 
   // Control and results
@@ -407,46 +399,46 @@ module gccd_rs_decoder #(
       error_index <= '0;
       error_value <= '0;
       root_count <= '0;
-      capture_base <= '0;
       forney_next <= '0;
       forney_valid <= '0;
-      forney_slot <= '0;
-    end else if (start) begin
-      done <= 1'b0;
-      fail <= 1'b0;
-      error_valid <= '0;
-      root_count <= '0;
-      capture_base <= '0;
-      forney_next <= '0;
-      forney_valid <= '0;
+      value_slot <= '0;
     end else begin
-      done <= finish_step;
+      // A start in the last step cuts the run short, so it gets no done
+      done <= finish_step && !start;
 
-      if (capture_step) begin
-        for (int s = 0; s < T; s++) begin
-          if (slot_write[s]) begin
-            error_index[s] <= slot_index[s];
-          end
+      for (int s = 0; s < T; s++) begin
+        if (slot_write[s]) begin
+          error_index[s] <= slot_index[s];
         end
-        root_count <= root_count + roots_found;
-        capture_base <= capture_base + 7'(SEARCH_WIDTH);
       end
 
-      if (forney_start) begin
-        forney_next <= forney_next + 2'd1;
+      if (first_step) begin
+        fail <= 1'b0;
+        error_valid <= '0;
+        root_count <= '0;
+        forney_next <= '0;
+        forney_valid <= '0;
+        value_slot <= '0;
+      end else begin
+        root_count <= root_count + ranked_count;
+        if (forney_issue) begin
+          forney_next <= forney_next + 2'd1;
+        end
+        forney_valid <= {forney_valid[4:1], forney_issue};
+        if (forney_valid[5]) begin
+          value_slot <= value_slot + 2'd1;
+        end
       end
-      forney_valid <= {forney_valid[2:1], forney_start};
-      forney_slot <= {forney_slot[2:1], forney_next};
 
-      // Forney stage 4
-      if (forney_valid[3]) begin
-        error_value[forney_slot[3]] <= scale_product[2];
+      // Values come out in slot order
+      if (forney_valid[5]) begin
+        error_value[value_slot] <= gf_mul(numerator_held[2], inverse);
       end
 
-      if (finish_step) begin
-        fail <= int'(length) > T || root_count != length;
+      if (finish_step && !start) begin
+        fail <= int'(length) > T || int'(root_count) != int'(length);
         for (int s = 0; s < T; s++) begin
-          error_valid[s] <= int'(length) <= T && root_count == length && s < int'(root_count);
+          error_valid[s] <= int'(length) <= T && int'(root_count) == int'(length) && s < int'(root_count);
         end
       end
     end

@@ -90,17 +90,31 @@ package gccd_rs_pkg;
 
   localparam logic [15:0][3:0] GF16_INVERSE = gf16_inverse_table();
 
-  // Inverse, inv(0) = 0
-  function automatic logic [7:0] gf_inverse(input logic [7:0] value);
+  // Inverse in two halves, inv(0) = 0
+  // The first half maps into the tower and forms the norm, the second inverts the norm in
+  // GF(2^4) and maps back. A pipelined user registers the 12 bits between them.
+  function automatic logic [11:0] inverse_front(input logic [7:0] value);
     logic [7:0] tower;
     logic [3:0] high;
     logic [3:0] low;
-    logic [3:0] norm_inverse;
     tower = basis_change(TO_TOWER, value);
     high = tower[7:4];
     low = tower[3:0];
-    norm_inverse = GF16_INVERSE[gf16_mul(gf16_mul(high, high), TOWER_NU) ^ gf16_mul(high, low) ^ gf16_mul(low, low)];
+    return {gf16_mul(gf16_mul(high, high), TOWER_NU) ^ gf16_mul(high, low) ^ gf16_mul(low, low), tower};
+  endfunction
+
+  function automatic logic [7:0] inverse_back(input logic [11:0] front);
+    logic [3:0] norm_inverse;
+    logic [3:0] high;
+    logic [3:0] low;
+    norm_inverse = GF16_INVERSE[front[11:8]];
+    high = front[7:4];
+    low = front[3:0];
     return basis_change(FROM_TOWER, {gf16_mul(high, norm_inverse), gf16_mul(high ^ low, norm_inverse)});
+  endfunction
+
+  function automatic logic [7:0] gf_inverse(input logic [7:0] value);
+    return inverse_back(inverse_front(value));
   endfunction
 
 endpackage

@@ -3,8 +3,8 @@
 module gccd_rs_unit_tb;
 
   // Done follows start by this many cycles, as the decoder states
-  localparam int LATENCY_T3 = 31;
-  localparam int LATENCY_T2 = 26;
+  localparam int LATENCY_T3 = 39;
+  localparam int LATENCY_T2 = 34;
   localparam int RANDOM_PER_COUNT = 300;
   localparam int RANDOM_SYNDROMES = 2000;
   localparam int RESTARTS = 200;
@@ -604,8 +604,7 @@ module gccd_rs_unit_tb;
       count++;
     end
 
-    // Single errors past the end of the line, whose locator root lies on the search's
-    // spare positions (alpha^1, alpha^2) or elsewhere outside 0 .. 127
+    // Single errors past the end of the line, whose locator root lies outside 0 .. 127
     for (int q = 128; q < 255; q++) begin
       for (int m = 0; m < 6; m++) begin
         syndrome[m] = (m < 2 * t) ? power_of_alpha((m + 1) * q) : 8'h00;
