@@ -9,10 +9,15 @@ specification was written. No requirement was eased. S1 and S2 are two further
 faults found on the same plan afterwards and fixed in the same way.
 
 The table keeps each finding with the test or run that covers it. Bench runs
-are named by their testbench and plusargs. A run marked planned does not exist
-yet. The lane cases named below are generated in ``tests/cases/`` and checked
-against the reference model, and each review case is confirmed there by the
-model's per-pass flips.
+are named by their testbench and plusargs (the lane bench is
+``tb/gccd_lane_tb.sv`` and the top bench ``tb/gccd_tb.sv``), and flow runs by
+their names in the runs table. A run marked planned has not been made yet. The
+lane cases named below are generated in ``tests/cases/`` and checked against
+the reference model, and each review case is confirmed there by the model's
+per-pass flips.
+
+The findings were made on the plan at D = 4. D is now 1, which changes the
+figures of R2 and R11 but none of the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -33,27 +38,30 @@ model's per-pass flips.
      - A lane accepts a fill only while no pass runs, starts a codeword only
        after every older one has drained, and gives a drain priority.
        Collection drains in strict arrival order.
-     - tb/gccd_tb.sv +test=backpressure, every codeword checked bit-exact and
-       in order under a watchdog
+     - top +test=backpressure, every codeword checked bit-exact and in order
+       under a watchdog. Lane +test=slots, a grant while passes run and a
+       second fill while a finished codeword waits.
    * - R2
      - With det_valid high every cycle, a fill takes all four staging SRAMs
        for 128 cycles, so the input carries one codeword per about 384 cycles,
-       not the 280 the lanes could take. Two drains granted together deliver
-       256 bits a cycle into a 128-bit port.
+       not the 280 the lanes could take at D = 4. Two drains granted together
+       deliver 256 bits a cycle into a 128-bit port.
      - serious
      - One drain at a time for the whole block. Fill and drain bursts win and
-       the streams stall. The specification states the sustained rate of one
-       codeword per about 384 cycles (6.6 Gbit/s).
-     - tb/gccd_tb.sv +test=workload, FIGURE codeword_interval
+       the streams stall. The specification derives the sustained rate. At
+       D = 1 the lanes set it, about one codeword per 620 cycles
+       (4.1 Gbit/s), and the staging SRAMs' 384 cycles are no longer the limit.
+     - top +test=workload, FIGURE codeword_interval. Top +test=drains for the
+       single drain.
    * - R3
      - C1 miscorrects bit (r, j). R2 applies the column entry, records the
        wrong value, and its own decode flips the bit back, so the next column
        pass gets two opposite values for one mask bit.
      - serious
-     - A row correction on a bit with a pending column entry wins and drops
-       the entry.
-     - tb/gccd_lane_tb.sv +test=cases +case=lane_review, cases 0 and 1, each
-       with a C1 miscorrection that R2 undoes
+     - Where both lists hit one bit, the write merge takes the row entry's
+       value, and the column entry is consumed by the same write.
+     - lane +test=cases +case=lane_review, cases 0 and 1, each with a C1
+       miscorrection that R2 undoes. Lane +test=model.
    * - R4
      - After a dec_ready stall, lane 0's drain is granted at T and lane 1's at
        T+128. Lane 0's rows pass lane 1's registers and arrive later, so rows
@@ -61,8 +69,8 @@ model's per-pass flips.
      - serious
      - The next drain is granted only after the last row of the previous one
        has reached the top.
-     - tb/gccd_tb.sv +test=drains, every lane and both reorder slots full,
-       then drained back to back
+     - top +test=drains, every lane and both reorder slots full, then drained
+       back to back. Lane +test=hops, outer drains through the lane.
    * - R5
      - Metal1 and Metal5 both run horizontally. With only Metal1 rails and
        Metal5 straps, most rails have no via to anything, and the lane's IR
@@ -71,27 +79,30 @@ model's per-pass flips.
      - Each level has a full grid with vertical TopMetal1 straps and via
        stacks to the rails. The top joins the lanes' Metal5 strap ends across
        the channels.
-     - sign-off grid and IR runs at both levels (planned)
+     - sign-off grid and IR runs of both levels on the current outline
+       (planned)
    * - R6
      - A 4-bit burst along row 40 (columns 10 to 13) defeats R1, and C1
        corrects one bit in each column. A three-entry row list that recorded
        those values would lose one.
      - minor
-     - The recorded value is one bit in the column entry. The row list holds
-       only the row's own corrections.
-     - tb/gccd_lane_tb.sv +test=cases +case=lane_review, cases 2 and 3 (4 and
-       5 C1 corrections in one row)
+     - The recorded value is one bit in the column entry, with one recorded
+       flag per tile column. The row list holds only the row's own
+       corrections.
+     - lane +test=cases +case=lane_review, cases 2 and 3 (4 and 5 C1
+       corrections in one row)
    * - R7
      - Row 0, read at cycle 0 of a row pass, has its words written 128 to 224
        cycles later, when the next column pass reads them, well after the
        16-cycle figure of the requirements.
      - minor
      - None to the scheme, which keeps the rule's purpose (no pass reads a
-       stale word) with no stall at D = 4. The specification states that a
-       correction reaches the bank at the next read of its word and that list
-       entries are made within 16 cycles.
-     - tb/gccd_lane_tb.sv +test=cases +case=lane_review, cases 4 to 8, with
-       corrections on the first words read at every pass boundary
+       stale word) with no stall. The specification states that a correction
+       reaches the bank at the next read of its word (some 530 to 630 cycles
+       later at D = 1) and that a row's list entries are made 16 cycles after
+       its bank access.
+     - lane +test=cases +case=lane_review, cases 4 to 8, with corrections on
+       the first words read at every pass boundary
    * - R8
      - rst_n alone resets the core's request flop before the acknowledge
        returns, and the pclk side counts a codeword never sent. presetn alone
@@ -99,27 +110,28 @@ model's per-pass flips.
      - minor
      - Both ends of every crossing are reset by either reset through a
        synchronized copy. The counters clear on either reset.
-     - tb/gccd_tb.sv +test=reset_core and +test=reset_apb, each reset alone in
-       mid-traffic with counter and APB checks after release
+     - top +test=reset_core and +test=reset_apb, each reset alone in
+       mid-traffic with counter and APB checks after the release. Top
+       +test=reset_both, each reset at many phases of a counter handshake.
    * - R9
      - The plan's own storage is about 8,700 flops (0.55 mm2 as scan flops).
        With the other cells and four SRAMs the lane needs about 1.54 mm2 at
        62%, not the 1.36 mm2 proposed.
      - minor
-     - The first floorplan is sized from the flop count (lane about
-       1.18 x 1.27 mm, strip about 5.9 x 1.31 mm). RTL freeze sets the
-       outline.
-     - first synthesis cell and flop counts and the placed utilization
-       (planned)
+     - The outline is sized from the synthesized, scan-swapped netlist: lane
+       1442.40 x 1498.56 um, strip 6931.20 x 1540.14 um. RTL freeze sets the
+       final outline.
+     - runs synth-1 to synth-5 (cell and register counts) and place-3 (62.0%
+       at the floorplan, 64.5% placed)
    * - R10
      - Lanes as tall as the die left no channel for clk, rst_n, scan_en,
        test_mode and scan to reach lanes 0 and 3, except unbuffered
        feedthroughs in lanes 1 and 2.
      - minor
-     - The die is about 40 um taller than the lanes, with a top-level channel
-       along the north edge. The top's clock tree balances the outer lanes.
-     - flat timing across the hierarchy, lane-to-lane hops and skew between
-       lanes (planned)
+     - The die is 41.58 um taller than the lanes, with a channel of rows along
+       the north edge. The top's clock tree balances the outer lanes.
+     - run place-3 of the top (north channel placed). Flat timing across the
+       hierarchy, lane-to-lane hops and skew between lanes (planned).
    * - R11
      - At D = 1 the three column-pass tails alone take 3 x 32 cycles, so
        "six gaps within 96 cycles" was false there. The slow-corner SRAM read
@@ -127,8 +139,8 @@ model's per-pass flips.
      - minor
      - The budget is stated per D and must fit 352 + 3,072 / D. The timing
        section uses the recomputed slack.
-     - tb/gccd_lane_tb.sv +test=workload at the chosen D, FIGURE lane_cycles,
-       and placed timing at the slow corner (planned)
+     - lane +test=workload at D = 1, FIGURE lane_cycles 2,483 against 3,424.
+       Run place-3, slow corner with ideal clocks. Routed timing (planned).
    * - S1
      - The top grants lane n a drain while a fill to lane n is in flight.
        Since the lane gives drains priority, it reads its banks for the drain
@@ -137,8 +149,8 @@ model's per-pass flips.
      - Fills and drains of one lane never overlap. The top grants no drain
        while a fill to that lane is in flight, starts no fill to a lane whose
        drain is due, and serves a due drain first.
-     - tb/gccd_tb.sv +test=drains and +test=random, finished codewords due
-       while staged codewords wait for the same lanes
+     - top +test=drains and +test=random, finished codewords due while staged
+       codewords wait for the same lanes
    * - S2
      - A drain into the reorder SRAMs stops the egress reads, and the plan let
        dec_valid drop meanwhile, withdrawing a beat that had not been
@@ -146,5 +158,5 @@ model's per-pass flips.
      - serious
      - The egress holds dec_valid and its data until dec_ready. A reorder fill
        only stops further reads.
-     - tb/gccd_tb.sv +test=backpressure, with the bench's assertion that
-       dec_valid and its data hold until accepted
+     - top +test=backpressure, with the bench's assertion that dec_valid and
+       its data hold until accepted

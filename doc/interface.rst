@@ -203,9 +203,12 @@ across any number of cycles with det_ready = 0, and det_ready may be 1 in a
 cycle with det_valid = 0. Codewords leave in arrival order.
 
 det_ready is 0 while CTRL.hold_input is 1, while both staging slots are full,
-and for at most 132 cycles around each fill burst. It is never 0 for any other
-reason outside reset. The block sustains one codeword per about 384
-cycles at the input when the lanes and the output keep up.
+for at most 132 cycles around each fill burst, and for three cycles after the
+release cycles of a core reset (see Resets). It is never 0 for any other
+reason outside reset. The four lanes set the sustained rate, as derived in
+*Homburg-GCCD specification*, section Sustained rate, so under a full load
+both staging slots are often full and det_ready is low until a lane takes a
+fill.
 
 Framing
 -------
@@ -252,7 +255,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x6CCD_0144 at D = 4
+     - 0x6CCD_0141 (D = 1)
      - [31:16] 0x6CCD, [15:8] version 0x01, [7:4] lanes (4), [3:0] D
    * - 0x004
      - CTRL
@@ -355,6 +358,9 @@ synchronizers pass the resets straight through.
 
 An access in the first cycle after a reset ends sees the reset state:
 
+* det_ready first rises at the fifth clk edge after rst_n is released. Two
+  edges are the release cycles, two pass CTRL.hold_input through its
+  synchronizer, which resets to hold, and one is the det_ready register.
 * The first beat offered when det_ready first rises after rst_n is beat 0 of a
   new codeword with sequence 0. A det_valid held high through the reset is
   taken as that beat. dec_valid stays 0 until a new codeword is decoded.
@@ -544,4 +550,4 @@ Lane protocol
   model, as given in the lane cases of *Homburg-GCCD specification*, section
   Test vectors. A lane finishes every codeword within 352 + 3,072 / D cycles
   from its first fill row at near_fill to its last drain row at near_drain
-  (1,120 at D = 4), when its drain is granted as soon as done rises.
+  (3,424 at D = 1), when its drain is granted as soon as done rises.

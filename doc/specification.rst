@@ -19,9 +19,9 @@ The ports and registers are listed in the document *Homburg-GCCD interface*.
 The faults found in the plan before design work, and the tests that cover them,
 are in *Homburg-GCCD design review*.
 
-This is the specification before RTL freeze. The die outline below is a first
-floorplan sized from estimates, and the final outline is set at RTL freeze
-from the first synthesis at 62% utilization in the lanes.
+This is the specification before RTL freeze. The outline below was sized from
+the first synthesis of the lane and has been placed at both levels. The final
+outline is set at RTL freeze, at 62% utilization in the lanes.
 
 
 The code
@@ -269,9 +269,13 @@ Lane
 ====
 
 A lane holds two codeword slots in four banks, a column syndrome accumulator,
-D BCH decoder units, the outer RS decoder with the Horner syndrome
-accumulators, and the correction lists. D is set in ``gccd_pkg`` and is
-planned at 4. The values 1, 2 and 4 are supported.
+D BCH decoder units, the outer RS decoders with their Horner syndrome
+accumulators, and the correction lists. D is set in ``gccd_pkg`` and is 1. The
+plan allowed 1 to 4 after a trial synthesis, and we took the value whose lane
+comes nearest the plan's 29,000 cells: 40,602 cells at D = 1 (run synth-4),
+45,228 at D = 2 (run synth-3) and about 53,400 at D = 4 (run synth-2), so
+each decoder unit adds about 4,250 cells. The RTL still builds at D = 2 and 4,
+and a note at the end of the schedule says how D = 4 differs.
 
 Banks
 -----
@@ -301,160 +305,145 @@ capture registers puts the four words in column or row order.
 Pass schedule
 -------------
 
-At D = 4 the level-1 row pass runs on the fill stream. Each fill row is written
-to the banks and decoded in the same pass, so R1 costs no bank cycles of its
-own. At D = 1 and 2 R1 is an ordinary row pass after the fill. A row pass
-reads one row every 4 / D cycles, rows 0 to 127 in order. Each decoder unit
-takes a row in four cycles (32 bits a cycle) in its syndrome front end and
-accepts one syndrome set a cycle in its back end. A column pass reads one slice
-a cycle, tile column by tile column. The accumulator builds S1, S3 and S5 of
-the 32 columns of one tile column over its 32 slices and hands them to the
-back ends, D columns a cycle, while the next tile column streams in.
+One pass engine takes each codeword through its fill, R1, C1, R2, C2, R3 and
+C3, and the drain follows when the top grants it. The engine moves to the
+next pass only when all 128 lines of the current one have their results, so
+every list entry of a pass exists before the next pass reads its word.
 
-Between passes the outer RS decoder solves the key equation. Its syndromes are
-accumulated during the previous pass, by Horner's rule in line order, from each
-line's corrected S1, S3 and S5, so that only the key equation falls between
-passes. C1 builds the row S3 vector for R2, R2 the column S3 vector for C2, C2
+At D = 1, R1 is an ordinary row pass after the fill. A row pass reads one row
+every 4 cycles, rows 0 to 127 in order. The row enters a delay line whose
+first four stages give the syndrome front end the row's four 32-bit chunks,
+one a cycle. The row stays in the delay line until its decode returns, so that
+the decoder's positions can be turned into corrected bit values.
+
+A column pass reads one slice a cycle, tile column by tile column. The
+accumulator builds S1, S3 and S5 of the 32 columns of a tile column over its
+32 slices and then hands them to the back end, one column a cycle, while the
+next tile column streams in. The last slice of a tile column is held back
+until the hand-off of the previous one has at most three columns left, which
+costs a few cycles in each column pass.
+
+Between passes the outer RS decoders solve the key equation. Their syndromes
+are accumulated during the previous pass by Horner's rule in line order. We
+accumulate the syndromes of the lines as read and those of their corrections
+(the decoder's sums of X, X^3 and X^5) separately and add the two at the RS
+decoder's input, which by linearity gives the syndromes of the corrected
+lines. C1 builds the row S3 vector for R2, R2 the column S3 vector for C2, C2
 the row S3 and S5 vectors for R3, and R3 the column S3 and S5 vectors for C3.
+A row pass waits for the RS result before its first read. A column pass starts
+reading at once and only holds its first hand-off, because the RS result is
+needed only when the first columns are decoded.
 
-The requirement is that a lane finishes every codeword within 352 + 3,072 / D
-cycles from its first fill row to its last drain row, 1,120 at D = 4. We plan
-the schedule with these latencies, which the units must meet or the margin
-shrinks:
+The units have fixed latencies, and the delay line taps follow the two BCH
+figures in ``gccd_pkg``:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Latency (cycles)
-   * - bank read to decoder input (capture, rotation)
+   * - read issue to the bank access (request and SRAM input registers)
      - 2
-   * - syndrome front end (four chunks, one register)
-     - 5
-   * - BCH back end
-     - 8
-   * - column tile complete to the back ends
+   * - bank access to rotated data (SRAM output and capture register)
+     - 2
+   * - delay line stages 0 to 3, one chunk each
+     - 4
+   * - syndrome front end after the last chunk (BCH_SYNDROME_LATENCY)
+     - 2
+   * - RS error lookup, registered at the back-end input
      - 1
-   * - RS syndromes final after the last line
+   * - BCH back end (BCH_DECODER_LATENCY)
+     - 7
+   * - RS syndromes final after the last result of a pass
      - 3
-   * - RS key equation, roots and values (T = 3)
-     - 32
-   * - drain read to near_drain, with the S1 check
-     - 6
+   * - RS decoder, start to done
+     - 5T + 24 (39 at T = 3, 34 at T = 2)
+   * - last drain read to near_drain, with the S1 check
+     - 7
 
-In a row pass, row k is read at cycle 4k / D and its decode ends at
-4k / D + 15, so its list entries are made within the 16 cycles that the
-requirements allow. In a column pass the decodes of tile column c end at
-32c + 34 + 32 / D - 1 + 8. The gaps between passes follow from when the next
-pass needs a result:
+So a row read issued at cycle t has its result, and its per-row list entries,
+at cycle t + 18. That is 16 cycles after its bank access, which meets the
+16-cycle rule of the requirements. In a column pass a column's result comes
+8 cycles after its hand-off.
 
-* Fill to C1 (or to R1 and R1 to C1 at lower D): 2 cycles. Level 1 needs no RS
-  result, and the row lists of rows 96 to 127 are complete before their slices
-  are read.
-* Column pass to row pass: the RS result is ready 173 + 32 / D cycles after
-  the column pass started, and row 0 needs it in its back end 7 cycles after
-  its read. The gap is 46 cycles at D = 4 and we plan 48.
-* Row pass to column pass: the RS result is ready 50 + 508 / D cycles after the
-  row pass started, and the first columns need it 34 cycles into the column
-  pass. The gap is 15 cycles at D = 4 and we plan 16. The row lists are no
-  constraint here. Row k from 96 on is read in slice k - 96 of tile column 0,
-  at least 32 cycles after its own read, and its entries are made within 16.
-* C3 to the drain: the last column entries are made 10 + 32 / D cycles after
-  the reads of C3 end, 18 at D = 4.
+The requirement is that a lane finishes every codeword within 352 + 3,072 / D
+cycles from its first fill row at near_fill to its last drain row at
+near_drain, 3,424 at D = 1. The table below counts from the first fill row
+(cycle 0), with the drain granted as soon as the lane shows done:
 
-.. list-table:: Planned lane schedule at D = 4
+.. list-table:: Lane schedule at D = 1
    :header-rows: 1
 
    * - Step
-     - Cycles
      - First cycle
-   * - fill with R1
-     - 128
+     - Cycles
+     - Made of
+   * - fill
      - 0
-   * - gap
-     - 2
-     - 128
+     - 129
+     - the edge register and 128 rows
+   * - R1
+     - 129
+     - 528
+     - a start cycle, 128 reads 4 cycles apart (509), 18 to the last result
    * - C1
-     - 128
-     - 130
-   * - gap (RS for R2)
-     - 48
-     - 258
+     - 657
+     - 179
+     - a start cycle, 128 slice reads with 6 held cycles, the hand-off of the
+       last tile column and its last result
+   * - RS for R2
+     - 836
+     - 42
+     - 3 for the syndromes to settle and 39 for the decoder
    * - R2
-     - 128
-     - 306
-   * - gap (RS for C2)
-     - 16
-     - 434
+     - 878
+     - 528
+     - as R1
    * - C2
-     - 128
-     - 450
-   * - gap (RS for R3)
-     - 48
-     - 578
+     - 1,406
+     - 184
+     - as C1, with the first hand-off held 5 cycles for the RS result
+   * - RS for R3
+     - 1,590
+     - 42
+     - as for R2 (the T = 2 decoder ends 5 cycles earlier)
    * - R3
-     - 128
-     - 626
-   * - gap (RS for C3)
-     - 16
-     - 754
+     - 1,632
+     - 528
+     - as R1
    * - C3
-     - 128
-     - 770
-   * - gap (last column entries)
-     - 18
-     - 898
-   * - drain reads
-     - 128
-     - 916
-   * - drain output latency
-     - 6
-     - 1,044
+     - 2,160
+     - 184
+     - as C2
+   * - drain
+     - 2,344
+     - 139
+     - done out and the grant back (4), 128 reads, 7 to near_drain
 
-The last drain row leaves the lane at cycle 1,049, so the planned time is
-1,050 cycles against 1,120, a margin of 70 cycles. At lower D the row passes
-dominate and the margin is larger:
+The last drain row leaves at cycle 2,482, so the lane takes 2,483 cycles
+against 3,424, a margin of 941 cycles. The row passes take almost two thirds
+of the time. The lane bench measures the longest time from a first fill row to
+the last drain row in its workload run and prints it as ``FIGURE lane_cycles``
+(2,483, the sum above), and D as ``FIGURE decoder_units``.
 
-.. list-table:: Planned lane time by D
-   :header-rows: 1
-
-   * - D
-     - Fill, passes and drain
-     - Gaps
-     - Planned
-     - Budget 352 + 3,072 / D
-     - Margin
-   * - 4
-     - 896
-     - 154
-     - 1,050
-     - 1,120
-     - 70
-   * - 2
-     - 1,408
-     - 172
-     - 1,580
-     - 1,888
-     - 308
-   * - 1
-     - 2,176
-     - 216
-     - 2,392
-     - 3,424
-     - 1,032
-
-At D = 4 every bank is read in every cycle of a pass. The lane bench measures
-the longest time from a first fill row to the last drain row and prints it as
-``FIGURE lane_cycles``, and D as ``FIGURE decoder_units``.
+At D = 4 the schedule is tighter. R1 runs on the fill stream: each fill row is
+written to the banks and fed to a front end in the same cycle, so R1 costs no
+bank cycles of its own. The four front ends take every fourth row, so a row
+pass reads a row a cycle, and the hand-off gives four columns a cycle. Every
+pass then reads for about 128 cycles with every bank busy in every cycle,
+which is why corrections are written through the next pass's reads and not
+in cycles of their own. The budget there is 1,120 cycles. The record *First
+synthesis and the choice of D* gives the lane cycles measured at D = 2 and 4
+with the RTL of that time.
 
 Correction write-back
 ---------------------
 
-A pass at D = 4 leaves no bank cycle free, so corrections are not written in
-cycles of their own. The banks use masked write-through instead. With A_WEN
-and A_REN both set and a bit mask on A_BM, one access writes the masked bits
-and returns the merged word. Each correction is written when the next pass
-that reads its word does so.
+The banks use masked write-through. With A_WEN and A_REN both set and a bit
+mask on A_BM, one access writes the masked bits and returns the merged word.
+Each correction is written when the next pass that reads its word does so, so
+no pass needs a bank cycle of its own for write-back. At D = 1 a row pass
+leaves three bank cycles in four free, but we keep the one scheme for every D.
 
 The lane keeps two lists:
 
@@ -469,40 +458,49 @@ The lane keeps two lists:
    * - per row
      - 3 per row
      - column[6:0], value, valid
-     - a row pass, within 16 cycles of the row's read
+     - a row pass, 16 cycles after the row's bank access
      - the next column pass, through its slice reads
    * - per column
      - 3 per column
-     - row[6:0], value, recorded, valid
+     - row[6:0], value, valid
      - a column pass, once the tile column is decoded
      - the column pass after the next row pass
 
 The lists work as follows:
 
+* A row pass compares every column entry with the row it reads, flips the hits
+  in the row data (XOR) and records the corrected bit as the entry's value. A
+  row pass reads every row, so it records every valid entry, and one recorded
+  flag per tile column is enough. The row pass sets the flags, and a tile
+  column's new entries clear its flag.
+* When a row's decode returns, the delayed row data give the values of the
+  row's own corrections (the inverse of the bit at each found position), and
+  these go into the per-row list.
 * A column pass writes, in each slice access, the per-row entries of the
-  previous row pass and the per-column entries of the previous column pass
-  (with their recorded values), and consumes them. New column entries for tile
-  column c replace the old ones only after all 32 slices of c were read.
-* A row pass applies the pending per-column entries to each row as it is read
-  (XOR) and records the corrected value in the entry.
-* If a row correction lands on a bit with a pending column entry, the row
-  correction wins and the column entry is dropped, so one write never carries
-  two values for one bit.
-* The per-row list holds only the row's own corrections, never recorded
-  column values.
+  previous row pass and the recorded per-column entries of the previous column
+  pass. New column entries for tile column c replace the old ones only after
+  all 32 slices of c were read, so the old entries are consumed by those
+  reads.
+* Where both lists hit one bit, the write merge takes the row entry's value,
+  and the column entry is consumed by the same write. The row decode ran
+  later, so its value is the newer one.
+* The per-row list holds only the row's own corrections, never recorded column
+  values.
 * The drain applies the pending column entries of C3 to each row it sends.
 
 So every read returns data with every earlier correction, and every decode sees
 the array of the decoding rules above. Note that a correction reaches the bank
-only at the next read of its word. A correction of row 0 made at the start of a
-row pass is written 128 to 224 cycles later, when the next column pass reads
-it. The 16-cycle rule of the requirements is met in its purpose, since no pass
-ever reads a stale word, and the list entry itself is made within 16 cycles.
+only at the next read of its word. For example, row 0 of R2 is read at cycle
+879, and its four words are written when C2 reads slice 0 of each tile column,
+from cycle 1,407 on, some 530 to 630 cycles later. The 16-cycle rule of the
+requirements is met in its purpose, since no pass ever reads a stale word, and
+the list entry itself is made within 16 cycles.
 
-The lists cost 128 x 3 x 9 = 3,456 flops per row and 128 x 3 x 10 = 3,840 per
-column, 7,296 in all. With the two column syndrome sets (2 x 32 x 24 = 1,536),
-the capture, rotation and pass-through registers, a lane holds about 9,400
-flops (estimate).
+The lists hold 128 x 3 x 9 = 3,456 flops for each axis, and a hit register
+for each column entry (384) makes the row compare a cycle ahead of its use.
+With the delay line, the column syndrome sets and the capture and
+pass-through registers, the lane synthesized to 13,115 registers at D = 1
+(run synth-5).
 
 Slots
 -----
@@ -511,8 +509,8 @@ The lists and the banks belong to the lane, not to a slot. The second slot only
 lets a fill go ahead while a finished codeword waits for its drain. The rules
 are:
 
-* A lane accepts a fill only while no pass runs (other than the R1 of the
-  codeword being filled), no drain runs and a slot is free.
+* A lane accepts a fill only while no pass runs, no drain runs and a slot is
+  free.
 * A lane starts the passes of a codeword only after every older codeword in it
   has drained.
 * A drain has priority over a fill, and the top never overlaps the two on one
@@ -524,14 +522,14 @@ Chaining
 The lanes of one side form a chain. Lane ports are named by edge: the near
 edge faces the top and the far edge faces the outer lane. A fill enters at
 near_fill with a hop count and is copied through the lane's input register to
-far_fill with the hop count less one, if it was not for this lane. A drain from the outer
-lane enters at far_drain, is registered and merged with the lane's own drain
-onto near_drain. The two never meet, because the top grants one drain at a
-time. Grants (near_ctl) pass outward the same way, and the lane status
-(near_stat, far_stat) passes inward as a 4-bit vector indexed by hop. Every
-lane input is registered at the edge and every output comes from a register,
-so no wire crosses more than one lane width in a cycle and the four lanes stay
-identical.
+far_fill with the hop count less one, if it was not for this lane. A drain from
+the outer lane enters at far_drain, is registered and merged with the lane's
+own drain onto near_drain. The two never meet, because the top grants one
+drain at a time. Grants (near_ctl) pass outward the same way, and the lane
+status (near_stat, far_stat) passes inward as a 4-bit vector indexed by hop.
+Every lane input is registered at the edge and every output comes from a
+register, so no wire crosses more than one lane width in a cycle and the four
+lanes stay identical.
 
 
 Top
@@ -585,12 +583,18 @@ Sustained rate
 The staging and reorder SRAMs are single-port, and a fill or a drain takes all
 four SRAMs of its group for 128 cycles and wins over the stream. A codeword
 therefore costs the input side 256 beat cycles plus 128 cycles with det_ready
-low, and the output side the same with the reorder reads stopped. The block
-sustains about one codeword per 384 cycles, which is
-16,384 x 155 MHz / 384 = 6.6 Gbit/s of codeword bits, or 5.8 Gbit/s of
-information bits. The lanes could take one codeword per 1,120 / 4 = 280 cycles
-at D = 4, so they are busy about 73% of the time at the sustained rate. The
-top bench measures the interval and prints it as ``FIGURE codeword_interval``.
+low, and the output side the same with the reorder reads stopped. The top
+alone could carry one codeword per about 384 cycles.
+
+At D = 1 the lanes are slower than that. A lane holds a codeword for at most
+2,483 cycles (see Pass schedule), so the four lanes take about one codeword per
+620 cycles, a little less when a lane fills its second slot while the first
+waits for its drain. The lanes therefore set the sustained rate, about
+16,384 x 155 MHz / 620 = 4.1 Gbit/s of codeword bits, or 3.6 Gbit/s of
+information bits. Both staging slots then stay full, and det_ready is low
+until a lane takes the oldest staged codeword. The top bench's workload run
+measures the interval between codewords at the output and prints it as
+``FIGURE codeword_interval``.
 
 Registers
 ---------
@@ -654,17 +658,27 @@ accepts a transfer: det_ready and dec_valid are 0 in the core domain and
 apb_pready is 0 in the APB domain. The outcome of each reset at the ports is
 given in *Homburg-GCCD interface*, section Resets.
 
+The test-mode bypass of each reset synchronizer is a kit mux
+(``gccd_test_mux``) that synthesis keeps as it is. The func mode's case
+analysis on test_mode can then cut the bypass, so that only the synchronized
+release is timed there. The core's copy of CTRL.hold_input passes through a
+``gccd_sync`` that resets to hold, because a reset of the core domain alone
+clears that copy while CTRL keeps its value. A copy that reset to 0 could let
+det_ready rise for a few cycles before a hold that is still set came through.
+
 
 Scan
 ====
 
 The block has full scan, with clock gates in every lane. Each lane has four
-chains (scan_in[3:0] and scan_out[3:0] on its north edge) and the top has two,
-so the top has 4 x 4 + 2 = 18 scan inputs and 18 scan outputs. Flops are
-swapped to scan flops after the floorplan and stitched by location after a
-first global placement. With about 9,400 flops per lane (estimate), a lane
-chain holds about 2,350 flops, and a full shift at 25 MHz takes about 94 us.
-The RTL declares the scan ports and ties the outputs to 0 until stitching.
+chains (scan_in[3:0] and scan_out[3:0] on its north edge). The top has two
+chains of its own, one for its clk flops (scan_in[16]) and one for its pclk
+flops (scan_in[17]), so it has 4 x 4 + 2 = 18 scan inputs and 18 scan outputs.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after a first global placement. In run place-3 the lane chains held 3,278 to
+3,279 flops each, and the top's own chains 1,984 (clk) and 203 (pclk). A full
+shift of a lane chain of about 3,300 flops at 25 MHz takes about 132 us. The
+RTL declares the scan ports and ties the outputs to 0 until stitching.
 
 
 Timing budgets
@@ -681,108 +695,135 @@ input is driven by sg13g2_buf_4 and every output sees 10 fF.
 Lane ports
 ----------
 
-Every ``near_*`` and ``far_*`` port of the lane has 3.0 ns of input or output delay
-against clk in func. A hop between two lanes runs from a register in one lane,
-across at most one lane width and a channel of at most 50 um, to the input
-register at the near edge of the next lane. After 0.2 ns of uncertainty,
-6.25 ns of the 6.45 ns cycle are left for the hop, about 3.1 ns a side. A
-budget of 3.0 ns outside leaves each lane 3.25 ns for its own side. In the
-kit's slow Liberty, sg13g2_sdfrbpq_1 has a clock-to-output of about 0.5 ns into
-40 fF and a setup of about 0.3 to 0.5 ns. The output side is that register and
-at most 1.2 mm of buffered wire, which we expect at about 1.5 ns (estimate),
-and the input side is a pin buffer and the setup, under 1 ns. The 50 um
-channel adds a few picoseconds. Note that the two sides' allowances
-together (6.5 ns) exceed the 6.25 ns of the hop, so the lane's own checks do
-not prove a hop alone. The flat timing run across the hierarchy does, with
-the real clock skew between lanes.
+Every ``near_*`` and ``far_*`` port of the lane has 3.0 ns of input or output
+delay against clk in func. A hop between two lanes runs from a register in one
+lane, across at most one lane width and a 40.32 um channel, to a register in
+the next lane. After 0.2 ns of uncertainty, 6.25 ns of the 6.45 ns cycle are
+left for the hop, about 3.1 ns a side. A budget of 3.0 ns outside leaves each
+lane 3.25 ns for its own side.
+
+The edge registers sit at the near edge, so the lane width of wire falls on
+one side of each hop. Fill rows and grants cross the lane after their
+register, on the output side. Drain rows and status from the outer lane cross
+it before their register, on the input side. In the kit's slow Liberty,
+sg13g2_sdfrbpq_1 has a clock-to-output of about 0.5 ns into 40 fF and a setup
+of about 0.3 to 0.5 ns. The long side is that register or setup and at most
+1.44 mm of buffered wire, which we expect at about 2.2 ns in all (estimate),
+and the short side is a register and a pin buffer, under 1 ns. The channel
+adds a few picoseconds. Note that the two sides' allowances together (6.5 ns)
+exceed the 6.25 ns of the hop, so the lane's own checks do not prove a hop
+alone. The flat timing run across the hierarchy does, with the real clock
+skew between lanes. It has not run yet.
 
 SRAM reads
 ----------
 
 The SRAM's clock-to-output is 5.13 to 5.30 ns in the kit's slow SRAM Liberty,
-so a read has about 0.4 to 0.5 ns left after derate, uncertainty and setup. Every SRAM
-output therefore goes straight into a capture register at its pins, with no
-logic in between, and SRAM inputs come straight from registers (at most one
-2:1 mux). The SRAM clock pins may be clocked up to 0.3 ns early. Syndrome
-trees are cut into stages of at most about 10 XOR levels.
+so a read has about 0.4 to 0.5 ns left after derate, uncertainty and setup.
+Every SRAM output therefore goes straight into a capture register at its pins,
+with no logic in between, and SRAM inputs come straight from registers (at
+most one 2:1 mux). The SRAM clock pins may be clocked up to 0.3 ns early.
+Syndrome trees are cut into stages of at most about 10 XOR levels.
 
 
 Floorplan
 =========
 
-The die is a strip of about 4.5:1, roughly 5.9 x 1.31 mm. From west to east it
-holds lane 0, lane 1, the top region, lane 2 and lane 3. Lanes 2 and 3 are
-mirrored so that every near edge faces the top. The channels between lanes are
-at most 50 um wide.
+The die is a strip of 6931.20 x 1540.14 um, a ratio of 4.50. From west to
+east it holds lane 0, lane 1, the top region, lane 2 and lane 3. Lanes 2 and 3
+are mirrored so that every near edge faces the top. This outline was sized
+from the first synthesis at D = 1 and placed at both levels in run place-3.
+RTL freeze has not been declared yet, and the final outline is set then.
 
-Lane size
----------
+Outline
+-------
 
-A lane is about 1.18 x 1.27 mm (1.50 mm2). We size it from the flop count,
-since the storage dominates:
+We size the lane first and fit the strip around it. The scan-swapped lane
+netlist at D = 1 holds 1.324 mm2 of cells and SRAMs (record *First placement
+of both levels*), so 62% utilization needs a lane core of
+1.324 / 0.62 = 2.136 mm2. The strip adds these fixed sizes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Content
-     - Count
-     - Area (mm2)
-   * - flops as sg13g2_sdfrbpq_1 (63.5 um2 in the kit's LEF)
-     - 8,700 (plan) to 9,400 (list formats above)
-     - 0.55 to 0.60
-   * - other cells, about 9 um2 each (estimate)
-     - about 20,000
-     - 0.18
-   * - SRAMs, 416.64 x 118.78 um
-     - 4
-     - 0.20
-   * - total
-     -
-     - 0.93 to 0.98
+   * - Part
+     - Size (um)
+   * - edge gaps at the west and east ends
+     - 2 x 40.32
+   * - lane channels, lane 0 to lane 1 and lane 2 to lane 3
+     - 2 x 40.32
+   * - top region
+     - 1000.32
+   * - north channel, die height over lane height
+     - 41.58
+   * - lane core margins
+     - 4.80 at the sides, 3.78 at the top and bottom
 
-At 62% utilization this needs 1.50 to 1.58 mm2. The first outline of 1.50 mm2
-sits at the low end, so the first synthesis may well grow the lane by up to
-about 0.08 mm2 (for example to 1.18 x 1.33 mm). RTL freeze sets the outline
-from the synthesized cell and flop counts.
+For a lane of W x H um, the die is (4W + 1161.60) x (H + 41.58) um, and the
+lane core, (W - 9.60) x (H - 7.56), must hold 2.136 mm2. A ratio of 4.5 then
+gives W = 1442.40 and H = 1498.56 on the kit's placement grid, a die of
+6931.20 x 1540.14 um and a lane core of 1432.80 x 1491.00 um (2.136 mm2). The
+channels of 40.32 um are within the specification's 50 um. The lane is at
+62.0% utilization after the floorplan and 64.5% after placement, and the top
+at 87.4% with lanes and SRAMs included (run place-3).
 
-Inside a lane, two banks sit side by side along the north edge and two along
-the south edge, with their pins facing the middle and the logic band between
-them. The banks of each row are placed at the east and west ends of the lane,
-which leaves about 1,180 - 2 x 416.64 = 347 um at mid-edge for the north-edge
-pins and for routes into the band. The band is about
-1,270 - 2 x 118.78 = 1,032 um tall before halos. The near and far ports are on
-the east and west edges in the band, 284 on each edge (132 for the fill, 141
-for the drain, 3 for the grant and 8 for the status). On the horizontal layers
-Metal3 and Metal5 at a 0.84 um pitch on each layer they need about 120 um of
-edge. clk, rst_n, scan_en, test_mode and the scan chains use the north edge.
+Inside a lane
+-------------
+
+The four banks sit in the lane's corners, two along the north edge and two
+along the south edge, with their pins towards the logic band (R0 at the
+north, MX at the south) and a 40 um halo each. The band between them is
+1491.00 - 2 x 118.78 = 1253.44 um tall, 1173.44 um between the halos, and the
+two banks of one edge leave 1432.80 - 2 x 416.64 = 599.52 um between them.
+
+The near ports are on the east edge and their far twins on the west edge at
+the same heights, so a hop between neighbouring lanes runs straight across the
+channel, and the mirrored lanes keep the heights. Each edge has 284 ports (132
+for the fill, 141 for the drain, 3 for the grant and 8 for the status) on
+Metal3 at a 2.94 um pitch, which take 832 um in the middle of the band. The
+registers behind each group of edge ports are held to a strip along that
+edge. clk, rst_n, scan_en, test_mode and the scan chains (12 ports) sit
+mid-north between the north banks, on Metal2 at a 4.80 um pitch.
 
 Top region
 ----------
 
-The top region is about 1.0 mm wide. The staging SRAMs are at its south edge
-and the reorder SRAMs at its north edge, each group as two stacks of two SRAMs
-split by a pin channel at mid-edge. That channel is about
-1,000 - 2 x 416.64 = 167 um wide, and each group takes 2 x 118.78 = 238 um of
-height. ``det_*`` and scan_in enter mid-south (85 pins). ``dec_*``, ``apb_*``, clk, pclk,
-rst_n, presetn, scan_en, test_mode and scan_out leave mid-north (188 pins). On
-the vertical layers Metal2 and Metal4 at a 0.96 um pitch on each layer, the
-north pins need about 90 um of the 167 um channel. No pins are on the short
-edges.
+The top region is 1000.32 um wide. The staging SRAMs are at its south edge and
+the reorder SRAMs at its north edge, under the north channel. Each group is two
+pairs, one either side of a pin channel at mid-edge. The two SRAMs of a pair
+face each other across a 151.20 um channel that holds their input and capture
+registers, and their backs face the logic band and the core's edge or the
+north channel. With
+20.16 um between each pair and the region's side, the pin channel is
+1000.32 - 2 x 20.16 - 2 x 416.64 = 126.72 um wide, and each group is
+2 x 118.78 + 151.20 = 388.76 um tall.
 
-The die is about 40 um taller than the lanes. This leaves a top-level channel
-with standard-cell rows along the north edge, which carries clk, rst_n,
-scan_en, test_mode and the lane scan chains to each lane's north-edge pins,
-with the top's buffers in it. The top's clock tree balances the longer route
-to the outer lanes.
+``det_*`` and scan_in enter mid-south (85 pins). ``dec_*``, ``apb_*``, clk,
+pclk, rst_n, presetn, scan_en, test_mode and scan_out leave mid-north (188
+pins). The pins alternate between Metal2 and Metal4 at a 0.96 um pitch, so
+neighbours on one layer stand 1.92 um apart. The south pins take 81 um of the
+126.72 um channel. The north pins take 180 um, more than the channel between
+the reorder pairs, but they land on the north channel, which keeps the SRAMs
+37.80 um from the die edge. No pins are on the short edges.
 
-The width adds up as 4 x 1.18 + 1.0 + 4 x 0.05 = 5.92 mm, and the height as
-1.27 + 0.04 = 1.31 mm, a ratio of 4.5.
+North channel
+-------------
+
+The lanes stand on the core's south edge, the reorder SRAMs end at the lanes'
+height, and the die is 41.58 um taller than the lanes. This leaves nine rows
+(34.02 um) of standard cells along the north edge, above the lanes and inside
+the core. The
+channel carries clk, rst_n, scan_en, test_mode and the lane scan chains to each
+lane's north-edge ports, with the top's buffers in it. The top's clock tree
+balances the longer route to the outer lanes.
 
 Layers
 ------
 
-Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1.
-TopMetal2 belongs to the chip and the block draws none.
+Signals are routed on Metal2 to Metal5, within the specification's Metal1 to
+Metal5, and Metal1 carries the rails and the cells' own pins. The power grid
+uses Metal5 and TopMetal1. TopMetal2 belongs to the chip and the block draws
+none.
 
 
 Power grid
@@ -792,23 +833,26 @@ Metal1 and Metal5 both run horizontally in this kit, so each level has a full
 grid of its own:
 
 * Metal1 rails along the standard-cell rows.
-* Vertical TopMetal1 straps with via stacks down to the rails.
-* Horizontal Metal5 straps over the SRAMs, which tie the TopMetal1 straps
-  together and cross the SRAMs' Metal4 supply stripes (VDD, VDDARRAY, VSS).
+* Vertical TopMetal1 straps, 2.20 um wide, with via stacks down to the rails.
+  In the lane they stand at a 37.80 um pitch, half the platform's, because the
+  rails between straps set the worst static drop. The top keeps the
+  platform's 75.60 um.
+* Horizontal Metal5 straps, 1.80 um wide at a 30.24 um pitch in the lane, which
+  tie the TopMetal1 straps together and cross the SRAMs' Metal4 supply stripes
+  (VDD, VDDARRAY, VSS). They lie mid-row, because a strap over a rail of the
+  other net would block that rail's via stacks.
 
 A lane's supply pins are its TopMetal1 straps and the ends of its Metal5 straps
-at its east and west edges. The top's Metal5 straps join those ends across the
-channels, so each supply net is one piece at the top. The chip feeds every
-TopMetal1 strap from TopMetal2.
+at its east and west edges. The top draws the same Metal5 straps across each
+edge gap, lane channel and the top region, so they meet the lanes' strap ends
+and each supply net is one piece at the top. Each edge gap and lane channel
+also gets a TopMetal1 strap of each net for the joins to land on. The chip
+feeds every TopMetal1 strap from TopMetal2.
 
 The static IR budget of 2% per rail is shared between the levels, since their
-drops add, with 1% (10.8 mV at 1.08 V) in the lane and 1% in the top. The
-rails are not the limit. For a lane current of about 25 mA (estimate) over the
-1.2 mm2 of the logic band, a Metal1 rail (0.44 um wide, 0.135 ohm/sq, one per
-3.78 um row) between two straps 100 um apart drops under 0.1 mV, and a
-TopMetal1 strap 10 um wide fed at both ends of the lane drops under 1 mV. Most
-of the budget is therefore left for the via stacks and the SRAM supply pins.
-The grid and IR runs of sign-off measure the real drop at each level.
+drops add, with 1% (10.8 mV at 1.08 V) in the lane and 1% in the top. The grid
+and IR runs of sign-off measure the drop at each level. They have not run on
+this outline yet.
 
 
 Verification
@@ -822,6 +866,65 @@ status bit against the expected words. The top bench, written from this
 specification by an engineer other than the RTL's author, drives the streams
 and APB, checks every codeword and status, and runs a sustained workload that
 measures the rate and gives the activity for power.
+
+Each bench run is chosen with a plusarg (+test=NAME):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Run
+     - What it does
+   * - lane
+     - workload
+     - lane_random at the sustained rate, every drain granted at once and the
+       next fill offered as soon as the lane is free. Prints
+       ``FIGURE lane_cycles`` and ``FIGURE decoder_units``.
+   * - lane
+     - cases (+case=NAME)
+     - the codewords of one lane case file at the sustained rate
+   * - lane
+     - model
+     - 24 more codewords from the bench's own decoder model, after the model
+       agrees with every case of the file
+   * - lane
+     - slots
+     - a grant while passes run, a second fill while a finished codeword
+       waits, and a late grant
+   * - lane
+     - reset
+     - rst_n at random points of fills, passes and drains, with one or two
+       codewords held
+   * - lane
+     - hops
+     - fills, grants, drains and status of the outer lanes through this one
+   * - top
+     - workload
+     - 12 codewords at the sustained rate. Prints
+       ``FIGURE codeword_interval`` and gives the activity for power.
+   * - top
+     - backpressure
+     - dec_ready low for long stretches while the block is full
+   * - top
+     - drains
+     - every lane and both reorder slots full, then drained back to back
+   * - top
+     - framing
+     - early and missing det_last
+   * - top
+     - apb
+     - the register map, the access outcomes and hold_input
+   * - top
+     - reset_core, reset_apb
+     - each reset alone in mid-traffic, with counter and APB checks after the
+       release
+   * - top
+     - reset_both
+     - both resets from a random state, then each reset at many phases of a
+       counter handshake
+   * - top
+     - random
+     - random traffic with framing errors, stalls and register reads
 
 Test vectors
 ------------
