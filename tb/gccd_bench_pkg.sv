@@ -99,9 +99,8 @@ package gccd_bench_pkg;
   endfunction
 
   // Decoder model
-  // The six passes and the BCH and RS rules of the specification, section Decoding, applied
-  // to the array in model_rows. A run builds its own cases with it, and first checks it
-  // against every codeword of the case file it reads.
+  // The six passes with their BCH and RS rules, applied to the array in model_rows. A run
+  // builds cases of its own with it, after checking it against every case of its file.
   logic [7:0] gf_exp [512];
   int gf_log [256];
   bit gf_ready = 1'b0;
@@ -465,6 +464,16 @@ package gccd_bench_pkg;
     end
   endfunction
 
+  function automatic void add_single_errors(input int count);
+    int row;
+    int column;
+    repeat (count) begin
+      row = random_below(ROWS);
+      column = random_below(ROWS);
+      model_rows[row][column] ^= 1'b1;
+    end
+  endfunction
+
   // Error patterns. Single errors and bursts are mostly left to level 1. The blocks defeat
   // level 1 in two or three lines of each axis, so that the outer RS codes hand them to
   // levels 2 and 3: a 2 x 2 block to R2, a 2 x 3 block to C2, and three equal lines whose S5
@@ -488,8 +497,8 @@ package gccd_bench_pkg;
     width = 2 + random_below(3);
     case (kind)
       0: begin
-        height = 1;
-        width = 1;
+        add_single_errors(1 + random_below(40));
+        height = 0;
       end
       1, 2: begin
         origin_row = random_below(ROWS);
@@ -527,8 +536,10 @@ package gccd_bench_pkg;
       8: begin
         repeat (8 + random_below(33)) begin
           origin_row = random_below(ROWS);
-          model_rows[origin_row][random_below(ROWS)] ^= 1'b1;
-          model_rows[origin_row][random_below(ROWS)] ^= 1'b1;
+          repeat (2) begin
+            origin_column = random_below(ROWS);
+            model_rows[origin_row][origin_column] ^= 1'b1;
+          end
         end
         height = 0;
       end
@@ -546,11 +557,6 @@ package gccd_bench_pkg;
     end
   endfunction
 
-  function automatic void add_single_errors(input int count);
-    repeat (count) begin
-      model_rows[random_below(ROWS)][random_below(ROWS)] ^= 1'b1;
-    end
-  endfunction
 
   // Adds generated cases to the case words: a codeword made as the sum of error-free case
   // codewords, and an error pattern whose decode the model gives. The decode depends only on

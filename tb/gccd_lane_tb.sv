@@ -480,12 +480,12 @@ module gccd_lane_tb;
   // A grant while passes run, a second fill while a finished codeword waits, a late grant
   task automatic run_slots();
     fill_own(0);
-    wait_cycles(BLIND_CYCLES + 100);
+    wait_cycles(int'(BLIND_CYCLES) + 100);
     grant_ignored();
     wait_own(1'b1);
     wait_own(1'b0);
     fill_own(1 % codewords);
-    wait_cycles(BLIND_CYCLES + 600);
+    wait_cycles(int'(BLIND_CYCLES) + 600);
     if (near_stat_done[0] !== 1'b1 || near_stat_free[0] !== 1'b0) begin
       fail($sformatf("cycle %0d: two codewords held, done %b free %b", cycle, near_stat_done[0], near_stat_free[0]));
     end
@@ -546,7 +546,7 @@ module gccd_lane_tb;
     join_none
 
     fill_rows(-1, 2'd1, ROWS);
-    wait_cycles(BLIND_CYCLES + 4);
+    wait_cycles(int'(BLIND_CYCLES) + 4);
     if (near_stat_free[0] !== 1'b1 || near_stat_done[0] !== 1'b0) begin
       fail($sformatf("cycle %0d: a fill for hop 1 changed own status", cycle));
     end
@@ -593,7 +593,7 @@ module gccd_lane_tb;
     if (!load_case(case_name)) begin
       finish_bench();
     end
-    cycle_limit = longint'(BUDGET) * (2 * (codewords + MODEL_CASES) + 20);
+    cycle_limit = longint'(BUDGET * (2 * (codewords + MODEL_CASES) + 20));
 
     // Reset from a known edge, so that no output is judged before reset acts
     #1.0;

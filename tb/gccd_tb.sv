@@ -640,6 +640,8 @@ module gccd_tb;
     int first;
     longint intervals;
     longint span;
+    longint interval;
+    longint rate_limit;
     count = 8;
     first = 2;
     queue_cases(0, count);
@@ -647,7 +649,15 @@ module gccd_tb;
     if (last_beat_cycles.size() == count) begin
       intervals = longint'(count - 1 - first);
       span = last_beat_cycles[count - 1] - last_beat_cycles[first];
-      $display("FIGURE codeword_interval %0d", (span + intervals / 2) / intervals);
+      interval = (span + intervals / 2) / intervals;
+      $display("FIGURE codeword_interval %0d", interval);
+
+      // The rate is set by the top's 384 cycles or by four lanes at their budget, whichever
+      // is slower, and we allow 5% for the fill and drain bursts that the two share.
+      rate_limit = (BUDGET / 4 > 384 ? BUDGET / 4 : 384) * 105 / 100;
+      if (interval > rate_limit) begin
+        fail($sformatf("codeword_interval %0d is over %0d", interval, rate_limit));
+      end
     end
 
     // While the lanes keep up, only fill bursts stop the input
