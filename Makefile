@@ -39,10 +39,10 @@ SDC_gccd_lane := flow/constraints/gccd_lane.sdc
 SDC_gccd := flow/constraints/gccd.sdc
 SIGNOFF_PROCS := /opt/signoff/sdc.tcl
 
-# Lane views at the top, from the placed lane until the lane is routed
+# Lane views at the top, from the finished lane, since the top's clock tree needs the lane's latency
 LANE := $(BUILD)/gccd_lane
 LANE_CORNERS := slow typ fast
-LANE_ABSTRACT_STAGE ?= 4_place
+LANE_ABSTRACT_STAGE ?= 7_final
 LANE_VIEWS := $(LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/gccd_lane_$(corner).lib)
 LANE_LIBERTY_gccd := $(LANE)/gccd_lane_slow.lib
 
@@ -102,19 +102,19 @@ $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/4_place.v &: $
 $(BUILD)/$(1)/5_cts.sig: $(BUILD)/$(1)/4_place.odb flow/cts.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sig
-	$$(call lay_out,$(1),cts,$(CTS_CHECKS))
+	$$(call lay_out,$(1),cts,$(CTS_CHECKS_$(1)),$(CTS_ENVIRONMENT))
 	$$(call written,$$@)
 
 $(BUILD)/$(1)/6_route.sig: $(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sig
-	$$(call lay_out,$(1),route,$(ROUTE_CHECKS))
+	$$(call lay_out,$(1),route,$(ROUTE_CHECKS_$(1)))
 	$$(call written,$$@)
 
 $(BUILD)/$(1)/7_final.sig: $(BUILD)/$(1)/6_route.odb flow/final.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
 $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds &: $(BUILD)/$(1)/7_final.sig
-	$$(call lay_out,$(1),final,$(FINAL_CHECKS))
+	$$(call lay_out,$(1),final,$(FINAL_CHECKS_$(1)))
 	$$(call written,$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds)
 
 $(BUILD)/$(1)/$(1)_4_place.png: $(BUILD)/$(1)/4_place.def flow/picture.tcl
@@ -158,7 +158,7 @@ signoff-$(1): final-$(1)
 endef
 
 $(eval $(call level_rules,gccd_lane,))
-$(eval $(call level_rules,gccd,$(LANE_VIEWS)))
+$(eval $(call level_rules,gccd,$(LANE_VIEWS) $(LANE)/7_final.gds))
 
 # The top's GDS takes in the lane's.
 $(BUILD)/gccd/7_final.sig: $(LANE)/7_final.gds
@@ -206,7 +206,7 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 # The sign-off runs go one after the other, lane first, since the top reads the lane's report.
 signoff:
 	$(MAKE) signoff-gccd_lane
-	$(MAKE) LANE_ABSTRACT_STAGE=7_final signoff-gccd
+	$(MAKE) signoff-gccd
 
 # Continuous integration
 # The flow goes as far as the layout scripts reach, up to detailed routing. Each step runs even

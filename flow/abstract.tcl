@@ -43,6 +43,9 @@ source $platform_dir/setRC.tcl
 if {$stage in {6_route 7_final}} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The extracted values reach the timer only through a SPEF read back.
+  write_spef $build_dir/abstract_$corner.spef
+  read_spef $build_dir/abstract_$corner.spef
 } else {
   if {$stage eq "5_cts"} {
     set_propagated_clock [all_clocks]

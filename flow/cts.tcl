@@ -52,10 +52,11 @@ estimate_parasitics -placement
 
 # Early SRAM clocks
 # A read leaves only 0.4 to 0.5 ns after the SRAM's clock-to-output, so every SRAM is clocked
-# 0.15 to 0.3 ns ahead of the mean register of its clock. A late SRAM clock pin moves up its
-# branch of the tree, one buffer at a time, past nets that already drive 8 pins. The branch
-# above a leaf runs close by, so the new wire is short. One that the tree clocks too early
-# gets buffers of its own.
+# up to 0.3 ns ahead of the mean register of its clock, at least 0.15 ns where the tree has a
+# branch for it, and never behind the mean. A late SRAM clock pin moves up its branch of the
+# tree, one buffer at a time, past nets that already drive 8 pins. The branch above a leaf
+# runs close by, so the new wire is short. One that the tree clocks too early gets buffers
+# of its own.
 proc mean_register_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -114,8 +115,8 @@ estimate_parasitics -placement
 # Timing repair
 # Setup repair keeps the synthesized logic and its pin order, which keeps the equivalence
 # proof short. Hold is repaired to 0.1 ns, since a smaller margin left misses into the
-# SRAMs at sign-off.
-repair_design
+# SRAMs at sign-off. Slew and load keep 20% in hand for sign-off's larger wire capacitance.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1
 

@@ -22,6 +22,28 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 
+# Scan port buffers
+# The chains reach their ports only now, after the port buffers went in, so each scan port
+# whose net still meets a flop or a gate directly gets a buffer of its own.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+      set buffered 1
+    }
+  }
+  if {!$buffered && [llength [$net getITerms]] > 0} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name scan_port_buffer -net_name scan_port_net
+  }
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

@@ -102,11 +102,12 @@ check_antennas -report_file $build_dir/6_antenna_global.rpt
 # Legal placement and the new routes take up to half of the hold margin again, so hold
 # repair runs a second time on the routes that follow the first. Routing takes most from
 # the SRAMs' inputs, whose hold time is long, so during hold repair their clock pins carry
-# 0.15 ns of hold uncertainty in place of the specification's 0.05 ns.
+# 0.15 ns of hold uncertainty in place of the specification's 0.05 ns. Sign-off reads the slow
+# corner with 12% more wire capacitance than these estimates, so slew and load keep 20% in hand.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
   -filter "name == A_CLK"]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 foreach round {1 2} {
   estimate_parasitics -global_routing
