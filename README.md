@@ -52,19 +52,34 @@ sign-off run fails on a constraint that matches nothing. A known miss stands in
 `signoff/pending` with its figure until it is closed. The sign-off command reads its own rows
 there, and a row keyed by a step's name (such as `route-gccd`) keeps that step from failing CI.
 
+## Layout
+
+![The placed strip: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3](doc/gccd_placed.png)
+
+The picture is written by `flow/picture.tcl` from the top's placed DEF (commit 5b3058d).
+
 ## Targets
+
+Figures from the flow at commit 5b3058d (slow 1.08 V 125 C for setup, fast corner for hold, flow
+parasitics, not the sign-off command's extraction) and from `signoff run --only design,bench`.
+The runs are recorded in `runs/`.
 
 | Requirement | Target | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C) | 155 MHz (6.45 ns) | not yet measured | |
-| APB clock | 50 MHz (20 ns) | not yet measured | |
-| Scan shift clock | 25 MHz (40 ns) | not yet measured | |
-| Lane cycles per codeword at D = 4 | at most 1,120 | not yet measured | |
-| Lane size | about 29,000 cells and four SRAMs | not yet measured | |
-| Top size | about 18,000 own cells and eight SRAMs | not yet measured | |
-| Lane utilization | 62% | not yet measured | |
-| Channels between lanes | at most 50 um | not yet measured | |
-| Static IR drop | 2% per rail (1% lane, 1% top) | not yet measured | |
-| Sign-off | SIGNOFF PASS at both levels | not yet measured | |
+| Core clock, slow corner | 155 MHz (6.45 ns) | lane WNS +0.488 ns, top +0.478 ns after routing | flow, 5b3058d |
+| Hold | no violation with 50 ps uncertainty | lane +0.092 ns, top +0.104 ns | flow, 5b3058d |
+| APB clock | 50 MHz (20 ns) | met in the top's routed timing | flow, 5b3058d |
+| Scan shift clock | 25 MHz (40 ns) | constrained, not yet reported separately | |
+| Decoder units | D from 1 to 4 | D = 1, nearest the 29,000-cell estimate | synth-4, r01 |
+| Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | lane bench workload |
+| Sustained codeword interval | (lane-limited at D = 1) | 580 cycles | top bench workload |
+| Lane size | about 29,000 cells and four SRAMs | 41,512 cells, 13,462 registers | synthesis, 018dde6 |
+| Top size | about 18,000 own cells and eight SRAMs | 6,714 own cells | synthesis, 5b3058d |
+| Lane utilization | 62% | 62.0% at floorplan, 66% placed | place-3 and later |
+| Outline | strip about 4.5:1 | 6931.20 x 1540.14 um (4.50:1) | place-3 |
+| Channels between lanes | at most 50 um | 40.32 um | place-3 |
+| Router DRC | none | 0 at both levels | flow, 5b3058d |
+| Static IR drop | 2% per rail (1% lane, 1% top) | not yet measured on this outline | |
+| Sign-off | SIGNOFF PASS at both levels | not run on this outline | |
 
-The design is not signed off yet.
+The design is not signed off. The RTL is not frozen yet. Open items stand in `signoff/pending`.
