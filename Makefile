@@ -221,7 +221,8 @@ endif
 endif
 CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
-            abstract equiv-gccd $(CI_LAYOUT)-gccd early-gccd check-gccd
+            abstract equiv-gccd $(CI_LAYOUT)-gccd early-gccd check-gccd \
+            mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
