@@ -86,3 +86,25 @@ column.
      - not routed
      - 10,608,000 core, 87.4% used
      - r02_first_placement
+   * - route-1
+     - 5b3058d
+     - lane, D = 1
+     - final (GDS)
+     - +0.488
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 2,136,000 core
+     - r03_first_route
+   * - route-1
+     - 5b3058d
+     - top, D = 1
+     - final (GDS)
+     - +0.478
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 10,608,000 core
+     - r03_first_route
