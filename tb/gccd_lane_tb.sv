@@ -305,7 +305,7 @@ module gccd_lane_tb;
     end
   endfunction
 
-  // Drive helpers
+  // Port drivers
   task automatic next_cycle();
     @(posedge clk);
     #(DRIVE_NS);
