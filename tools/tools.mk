@@ -105,18 +105,21 @@ for bench in $(UNIT_BENCHES); do \
 done; exit $$failed
 endef
 
-# Equivalence of the synthesized netlist with the RTL
-# $(1): level. The checker refuses paths through links and inputs in its own folder, so the
-# job runs in the real build folder with copies of its inputs one folder below.
+# Equivalence of a netlist with the RTL
+# $(1): level, $(2): netlist, $(3): job folder in the level's build folder. The checker refuses
+# paths through links and inputs in its own folder, so the job runs in the real build folder with
+# copies of its inputs one folder below. A final netlist has scan: the job holds scan_en at 0, and
+# scan_out, which the RTL ties low, leaves both sides.
 define prove
-@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
+@rm -rf $(BUILD)/$(1)/$(3) && mkdir -p $(BUILD)/$(1)/$(3)/in
 @$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(LANE_LIBERTY_$(1)),--lib $(lib)) \
-  $(if $(filter gccd,$(1)),--blackbox gccd_lane) -o $(BUILD)/$(1)/equiv/in/reference.v \
-  --findings $(BUILD)/$(1)/equiv/findings.txt $(RTL_$(1)) > $(BUILD)/$(1)/equiv/reference.log 2>&1 \
-  || { tail -n 20 $(BUILD)/$(1)/equiv/reference.log; exit 1; }
-@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/equiv/in/netlist.v
-@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/in/stages
-$(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/equiv/in/)
+  $(if $(filter gccd,$(1)),--blackbox gccd_lane) $(if $(filter-out 1_synth.v,$(notdir $(2))),--remove-port scan_out) \
+  -o $(BUILD)/$(1)/$(3)/in/reference.v \
+  --findings $(BUILD)/$(1)/$(3)/findings.txt $(RTL_$(1)) > $(BUILD)/$(1)/$(3)/reference.log 2>&1 \
+  || { tail -n 20 $(BUILD)/$(1)/$(3)/reference.log; exit 1; }
+$(if $(filter-out 1_synth.v,$(notdir $(2))),@$(PYTHON) scripts/drop_ports.py $(2) $(BUILD)/$(1)/$(3)/in/netlist.v --top $(1) --port scan_out,@cp $(2) $(BUILD)/$(1)/$(3)/in/netlist.v)
+@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/$(3)/in/stages
+$(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/$(3)/in/)
 @{ echo "input_paths:"; \
    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -128,13 +131,14 @@ $(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/equiv/in/)
    echo "coarse_cells: true"; \
    echo "clock: [$(subst $(space),$(comma) ,$(CLOCKS_$(1)))]"; \
    $(if $(filter gccd,$(1)),echo "control_rule: off";) \
+   $(if $(filter-out 1_synth.v,$(notdir $(2))),echo "constants: {scan_en: 0}";) \
    echo "hints: ['in/stages']"; \
    echo "report_json: 'report.json'"; \
-   echo "budget_wall_s: 3600"; } > $(BUILD)/$(1)/equiv/job.yaml
-@echo "equivalence of $(1), log in $(BUILD)/$(1)/equiv/equiv.log"
-@cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
+   echo "budget_wall_s: 3600"; } > $(BUILD)/$(1)/$(3)/job.yaml
+@echo "equivalence of $(2) with the RTL, log in $(BUILD)/$(1)/$(3)/equiv.log"
+@cd $$(realpath $(BUILD)/$(1)/$(3)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
   || { tail -n 20 equiv.log; exit 1; }
-@tail -n 3 $(BUILD)/$(1)/equiv/equiv.log
+@tail -n 3 $(BUILD)/$(1)/$(3)/equiv.log
 endef
 
 # The team's tools, the kit and the flow platform come with the machine image
