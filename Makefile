@@ -113,9 +113,9 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sig
 
 $(BUILD)/$(1)/7_final.sig: $(BUILD)/$(1)/6_route.odb flow/final.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
-$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds &: $(BUILD)/$(1)/7_final.sig
+$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds $(BUILD)/$(1)/7_final.v &: $(BUILD)/$(1)/7_final.sig
 	$$(call lay_out,$(1),final,$(FINAL_CHECKS_$(1)))
-	$$(call written,$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds)
+	$$(call written,$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds $(BUILD)/$(1)/7_final.v)
 
 $(BUILD)/$(1)/$(1)_4_place.png: $(BUILD)/$(1)/4_place.def flow/picture.tcl
 	@echo "picture of $(1)"
@@ -136,7 +136,10 @@ bench-$(1):
 	$$(call simulate,$(1))
 
 equiv-$(1): $(BUILD)/$(1)/1_synth.v $(LANE_LIBERTY_$(1))
-	$$(call prove,$(1))
+	$$(call prove,$(1),$(BUILD)/$(1)/1_synth.v,equiv)
+
+equiv-final-$(1): $(BUILD)/$(1)/7_final.v $(LANE_LIBERTY_$(1))
+	$$(call prove,$(1),$(BUILD)/$(1)/7_final.v,equiv_final)
 
 early-$(1): $(BUILD)/$(1)/4_place.def
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def
@@ -153,7 +156,7 @@ mutants-$(1):
 signoff-$(1): final-$(1)
 	$(SIGNOFF) run signoff/$(1).toml
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1) equiv-final-$(1)
 .PHONY: early-$(1) check-$(1) design-$(1) mutants-$(1) signoff-$(1)
 endef
 
@@ -221,8 +224,8 @@ endif
 endif
 CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
-            abstract equiv-gccd $(CI_LAYOUT)-gccd early-gccd check-gccd \
-            mutants-gccd_lane mutants-gccd
+            abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd \
+            equiv-final-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
