@@ -46,3 +46,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with the outputs tied low, and the flow swaps in scan flops and stitches the chains after the floorplan"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["far_stat_done[3]", "far_stat_free[3]"]
+reason = "status is addressed by hop count, so a lane forwards the three farther lanes' bits and the fourth bit of its far input, which would come from a fifth lane, falls off; the bus keeps four bits so that the near and far ports have the same width and the four lanes stay identical"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates take scan_en as their test enable and the lane has no reset synchronizer, since its reset comes from the top's; test_mode stays on the lane's north edge as the plan's port list gives it, so that a later lane-level test control needs no new pin"
