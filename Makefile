@@ -142,22 +142,25 @@ equiv-final-$(1): $(BUILD)/$(1)/7_final.v $(LANE_LIBERTY_$(1))
 	$$(call prove,$(1),$(BUILD)/$(1)/7_final.v,equiv_final)
 
 early-$(1): $(BUILD)/$(1)/4_place.def
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff/$(1).early
 
 check-$(1): $(BUILD)/$(1)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(1) --def $(BUILD)/$(1)/4_place.def
 
 design-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).design
+
+coverage-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only coverage --out $(BUILD)/signoff/$(1).coverage
 
 mutants-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only mutants
+	$(SIGNOFF) run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants
 
 signoff-$(1): final-$(1)
 	$(SIGNOFF) run signoff/$(1).toml
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1) equiv-final-$(1)
-.PHONY: early-$(1) check-$(1) design-$(1) mutants-$(1) signoff-$(1)
+.PHONY: early-$(1) check-$(1) design-$(1) coverage-$(1) mutants-$(1) signoff-$(1)
 endef
 
 $(eval $(call level_rules,gccd_lane,))
@@ -179,9 +182,9 @@ $(LANE)/gccd_lane.lef: $(LANE)/gccd_lane_slow.lib
 	@test -s $@ || { echo "the lane's abstract wrote no $@"; exit 1; }
 
 # Whole steps
-.PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv mutants signoff ci clean
+.PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants signoff ci clean
 help:
-	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv mutants ci signoff clean"
+	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants ci signoff clean"
 	@echo "per level: synth-LEVEL floorplan-LEVEL ... signoff-LEVEL, with LEVEL one of $(LEVELS)"
 
 unit:
@@ -204,7 +207,9 @@ picture: $(foreach level,$(LEVELS),picture-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
+coverage: $(foreach level,$(LEVELS),coverage-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
+equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 
 # The sign-off runs go one after the other, lane first, since the top reads the lane's report.
 signoff:
@@ -225,7 +230,7 @@ endif
 CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
             abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd \
-            equiv-final-gccd mutants-gccd_lane mutants-gccd
+            equiv-final-gccd coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
