@@ -39,7 +39,8 @@ module gccd_row_lists (
     logic [4:0] bit_index;
   } bank_entry_t;
 
-  row_group_t  ring [GROUPS];
+  // Packed, so that the ring is read as registers and not as a memory with eight write clocks
+  row_group_t [GROUPS-1:0] ring;
   row_group_t  head_next;
   logic        turn;
   logic [GATES-1:0] ring_clk;
