@@ -169,3 +169,43 @@ scan-gccd_lane: $(BUILD)/gccd_lane/4_place.v
 	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd_lane --netlist $<
 scan-gccd: $(BUILD)/gccd/4_place.v $(BUILD)/gccd_lane/4_place.v
 	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd $(addprefix --netlist ,$^)
+
+# Flat timing across the levels and the clock tree checks, from the final layouts
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING_CORNERS := slow fast
+FLAT_TIMING_MODES := func shift
+
+# One timer session for each level, mode and corner
+# $(1): level, $(2): mode, $(3): corner. The top reads the lane's netlist and parasitics into
+# every lane instance, so it needs the lane's final layout as well as its own.
+define flat_timing_run
+$(FLAT_TIMING)/$(1)_$(2)_$(3).passed: scripts/flat_timing.tcl $(SDC_$(1)) $(SIGNOFF_PROCS) \
+    $(BUILD)/$(1)/7_final.def $(if $(filter gccd,$(1)),$(LANE)/7_final.def)
+	@mkdir -p $(FLAT_TIMING)
+	@rm -f $$@
+	@echo "flat timing of $(1), $(2) mode, $(3) corner, log in $(FLAT_TIMING)/$(1)_$(2)_$(3).log"
+	@GCCD_DESIGN=$(1) SIGNOFF_MODE=$(2) GCCD_CORNER=$(3) GCCD_SDC=$(SDC_$(1)) GCCD_BUILD=$(BUILD) \
+	  GCCD_REPORT=$(FLAT_TIMING)/$(1)_$(2)_$(3).txt \
+	  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { cat $(FLAT_TIMING)/$(1)_$(2)_$(3).txt 2> /dev/null || tail -n 20 $(FLAT_TIMING)/$(1)_$(2)_$(3).log; exit 1; }
+	@touch $$@
+endef
+$(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
+  $(eval $(call flat_timing_run,gccd,$(mode),$(corner)))))
+$(foreach corner,$(FLAT_TIMING_CORNERS),$(eval $(call flat_timing_run,gccd_lane,func,$(corner))))
+
+FLAT_TIMING_RUNS := $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
+  $(FLAT_TIMING)/gccd_$(mode)_$(corner).passed))
+
+# The clock tree is the same in both modes, so the functional runs serve for it.
+CLOCK_TREE_RUNS := $(foreach level,gccd_lane gccd,$(foreach corner,$(FLAT_TIMING_CORNERS),\
+  $(FLAT_TIMING)/$(level)_func_$(corner).passed))
+
+.PHONY: flat-timing clock-tree
+flat-timing: $(FLAT_TIMING_RUNS)
+	@for run in $(basename $^); do echo "$$(basename $$run): $$(tail -n 2 $$run.txt | paste -sd " ")"; done
+
+clock-tree: scripts/clock_tree.py $(CLOCK_TREE_RUNS)
+	$(PYTHON) scripts/clock_tree.py --output $(FLAT_TIMING)/clock_tree.txt \
+	  $(foreach level,gccd_lane gccd,--sdc $(SDC_$(level)) \
+	    $(foreach corner,$(FLAT_TIMING_CORNERS),--run $(level) $(corner) $(FLAT_TIMING)/$(level)_func_$(corner).tsv))
