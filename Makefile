@@ -184,7 +184,7 @@ $(LANE)/gccd_lane.lef: $(LANE)/gccd_lane_slow.lib
 # Whole steps
 .PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants signoff ci clean
 help:
-	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants ci signoff clean"
+	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final flat-timing clock-tree coverage mutants ci signoff clean"
 	@echo "per level: synth-LEVEL floorplan-LEVEL ... signoff-LEVEL, with LEVEL one of $(LEVELS)"
 
 unit:
@@ -215,6 +215,7 @@ equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 signoff:
 	$(MAKE) signoff-gccd_lane
 	$(MAKE) signoff-gccd
+	$(MAKE) flat-timing clock-tree
 
 # Continuous integration
 # The flow goes as far as the layout scripts reach, up to detailed routing. Each step runs even
@@ -230,7 +231,7 @@ endif
 CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
             abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd \
-            equiv-final-gccd coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
+            equiv-final-gccd flat-timing clock-tree coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
