@@ -24,7 +24,10 @@ source $flow_dir/scan_stitch.tcl
 
 # Scan port buffers
 # The chains reach their ports only now, after the port buffers went in, so each scan port
-# whose net still meets a flop or a gate directly gets a buffer of its own.
+# whose net meets anything but one port buffer gets a buffer of its own, placed at the pin. A
+# chain's last flop also drives its own logic, so the port moves to a net of its own behind
+# the buffer, which insert_buffer would put ahead of every load.
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]]} {
     continue
@@ -33,15 +36,31 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} {
     continue
   }
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
-      set buffered 1
-    }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1
+      && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $port_buffer_cell)} {
+    continue
   }
-  if {!$buffered && [llength [$net getITerms]] > 0} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name scan_port_buffer -net_name scan_port_net
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block scan_port_net_$name]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_$name]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
   }
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan port [$bterm getName] buffered by scan_port_buffer_$name"
 }
 
 # Electrical repair
