@@ -25,8 +25,8 @@ source $flow_dir/scan_stitch.tcl
 # Scan port buffers
 # The chains reach their ports only now, after the port buffers went in, so each scan port
 # whose net meets anything but one port buffer gets a buffer of its own, placed at the pin. A
-# chain's last flop also drives its own logic, so the port moves to a net of its own behind
-# the buffer, which insert_buffer would put ahead of every load.
+# chain's last flop also drives its own logic, which insert_buffer would put behind the buffer
+# too, so the cells move to a new net and the port keeps its own net, and with it its name.
 set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]]} {
@@ -42,17 +42,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set port_net [odb::dbNet_create $block scan_port_net_$name]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
+  set cell_net [odb::dbNet_create $block scan_port_net_$name]
+  $cell_net setSigType SIGNAL
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $cell_net
+  }
   set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_$name]
   if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $cell_net
     [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $cell_net
   }
   set pin_box [$bterm getBBox]
   set core [$block getCoreArea]
