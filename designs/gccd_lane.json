@@ -34,7 +34,7 @@
     "files": ["tb/gccd_bench_pkg.sv", "tb/gccd_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=cases +case=lane_review", "+test=cases +case=lane_burst", "+test=cases +case=lane_uncorrectable", "+test=model +seed=3", "+test=slots", "+test=reset", "+test=hops"]
+    "plusargs": ["+test=workload", "+test=cases +case=lane_review", "+test=cases +case=lane_burst", "+test=cases +case=lane_uncorrectable", "+test=model +seed=3", "+test=lists", "+test=slots", "+test=reset", "+test=hops"]
   },
   "spec": "doc/specification.rst",
   "model": "model/gccd_model.py",

@@ -652,4 +652,377 @@ package gccd_bench_pkg;
     case_words[0] = 128'(codewords);
   endfunction
 
+  // Directed cases
+  // Each one draws an error pattern on a sum of clean case codewords, decodes it with the
+  // model and is kept once the model's flips per pass are the ones it aims at.
+  logic [127:0] base_rows [ROWS];
+  logic [127:0] pattern_rows [ROWS];
+
+  function automatic bit clean_case(input int index);
+    bit same;
+    same = case_status(index) == 11'h000;
+    for (int row = 0; row < ROWS; row++) begin
+      same &= case_words[received_word(index, row)] == case_words[expected_word(index, row)];
+    end
+    return same;
+  endfunction
+
+  // The sum holds at least one clean codeword, so that some of its bits are 1
+  function automatic void draw_base();
+    int first_clean;
+    bit taken;
+    first_clean = -1;
+    taken = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      base_rows[row] = '0;
+      pattern_rows[row] = '0;
+    end
+    for (int index = 0; index < file_codewords; index++) begin
+      if (clean_case(index)) begin
+        if (first_clean < 0) begin
+          first_clean = index;
+        end
+        if (random_below(2) == 1) begin
+          taken = 1'b1;
+          for (int row = 0; row < ROWS; row++) begin
+            base_rows[row] ^= case_words[expected_word(index, row)];
+          end
+        end
+      end
+    end
+    if (!taken && first_clean >= 0) begin
+      for (int row = 0; row < ROWS; row++) begin
+        base_rows[row] = case_words[expected_word(first_clean, row)];
+      end
+    end
+  endfunction
+
+  // S1 of errors at the given line indices
+  function automatic logic [7:0] index_s1(input int index [3], input int count);
+    logic [7:0] sum;
+    sum = 8'h00;
+    for (int error = 0; error < count; error++) begin
+      sum ^= alpha_pow(127 - index[error]);
+    end
+    return sum;
+  endfunction
+
+  // A level-1 decode of the line neither corrects nor miscorrects
+  function automatic bit level1_quiet(input logic [7:0] s1);
+    return s1 == 8'h00 || gf_log[s1] > 127;
+  endfunction
+
+  // Three distinct line indices whose bits at positions 127 - index sum to zero in the
+  // syndrome of the given weight
+  function automatic void zero_weight_triple(input int weight, output int index [3]);
+    logic [7:0] sum;
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      index[0] = random_below(ROWS);
+      index[1] = random_below(ROWS);
+      sum = alpha_pow(weight * (127 - index[0])) ^ alpha_pow(weight * (127 - index[1]));
+      for (int third = 0; third < ROWS && !found; third++) begin
+        if (third != index[0] && third != index[1] && index[0] != index[1]
+            && alpha_pow(weight * (127 - third)) == sum) begin
+          index[2] = third;
+          found = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void shuffle(ref int values [32]);
+    int other;
+    int value;
+    for (int index = 31; index > 0; index--) begin
+      other = random_below(index + 1);
+      value = values[index];
+      values[index] = values[other];
+      values[other] = value;
+    end
+  endfunction
+
+  function automatic bit decode_pattern(input int flips [6]);
+    bit same;
+    for (int row = 0; row < ROWS; row++) begin
+      model_rows[row] = pattern_rows[row];
+    end
+    model_decode();
+    same = !model_uncorrectable;
+    for (int pass = 0; pass < 6; pass++) begin
+      same &= model_flips[pass] == flips[pass];
+    end
+    return same;
+  endfunction
+
+  // Appends the last decoded pattern as a case
+  function automatic void keep_pattern();
+    for (int row = 0; row < ROWS; row++) begin
+      case_words[received_word(codewords, row)] = base_rows[row] ^ pattern_rows[row];
+      case_words[expected_word(codewords, row)] = base_rows[row] ^ model_rows[row];
+    end
+    case_words[status_word(codewords)] = {117'h0, model_status()};
+    codewords++;
+    case_words[0] = 128'(codewords);
+  endfunction
+
+  // C1 corrects all 128 columns. Every column takes one error in row quarter
+  // (column + shift) mod 4, and the rows take the errors in pairs that level 1 can't place.
+  function automatic bit draw_column_sweep(input int shift);
+    int columns [32];
+    int rows [32];
+    int pair [3];
+    int count;
+    int partner;
+    int value;
+    bit paired;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      count = 0;
+      for (int column = 0; column < ROWS; column++) begin
+        if ((column + shift) % 4 == quarter) begin
+          columns[count] = column;
+          count++;
+        end
+      end
+      for (int index = 0; index < 32; index++) begin
+        rows[index] = 32 * quarter + index;
+      end
+      shuffle(rows);
+
+      paired = 1'b0;
+      for (int attempt = 0; attempt < 50 && !paired; attempt++) begin
+        shuffle(columns);
+        paired = 1'b1;
+        for (int first = 0; first < 32 && paired; first += 2) begin
+          pair[0] = columns[first];
+          partner = -1;
+          for (int other = first + 1; other < 32 && partner < 0; other++) begin
+            pair[1] = columns[other];
+            if (level1_quiet(index_s1(pair, 2))) begin
+              partner = other;
+            end
+          end
+          if (partner < 0) begin
+            paired = 1'b0;
+          end else begin
+            value = columns[first + 1];
+            columns[first + 1] = columns[partner];
+            columns[partner] = value;
+          end
+        end
+      end
+      if (!paired) begin
+        return 1'b0;
+      end
+
+      for (int first = 0; first < 32; first += 2) begin
+        pattern_rows[rows[first / 2]][columns[first]] ^= 1'b1;
+        pattern_rows[rows[first / 2]][columns[first + 1]] ^= 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // C2 corrects a 2 x 3 block. Its columns take bits 3 step to 3 step + 2 of a tile
+  // column, and its six bits are 1 in the sent codeword (0 from step 11 on), so that both
+  // entries of each column write that value back to a bank in C3.
+  function automatic bit draw_block_sweep(input int step);
+    int columns [3];
+    int rows [3];
+    bit level;
+    bit found;
+    level = step < 11;
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+      for (int index = 0; index < 3; index++) begin
+        columns[index] = 32 * random_below(4) + (3 * step + index) % 32;
+      end
+      found = level1_quiet(index_s1(columns, 3));
+    end
+    if (!found) begin
+      return 1'b0;
+    end
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+      rows[0] = random_below(ROWS);
+      rows[1] = random_below(ROWS);
+      found = rows[0] != rows[1] && rows[0] - rows[1] != 85 && rows[1] - rows[0] != 85
+        && level1_quiet(index_s1(rows, 2));
+      for (int index = 0; index < 3; index++) begin
+        found &= base_rows[rows[0]][columns[index]] == level && base_rows[rows[1]][columns[index]] == level;
+      end
+    end
+    if (!found) begin
+      return 1'b0;
+    end
+
+    for (int row = 0; row < 2; row++) begin
+      for (int index = 0; index < 3; index++) begin
+        pattern_rows[rows[row]][columns[index]] ^= 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // C2 corrects a triangle, three rows and three columns with two errors each, and R3 a
+  // 3 x 3 block. The block's rows sum to zero in S3, so that the outer code of C2 sees only
+  // the triangle, and its columns sum to zero in S5. R3's outer syndromes then take in the
+  // S1, S3 and S5 changes of C2's corrections, from three different pairs of rows.
+  function automatic bit draw_outer_chain();
+    int triangle_rows [3];
+    int triangle_columns [3];
+    int block_rows [3];
+    int block_columns [3];
+    int pair [3];
+    bit found;
+
+    zero_weight_triple(3, block_rows);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      zero_weight_triple(5, block_columns);
+      found = level1_quiet(index_s1(block_columns, 3)) && level1_quiet(index_s1(block_rows, 3));
+    end
+    if (!found) begin
+      return 1'b0;
+    end
+
+    // Corner n of the triangle holds row n in columns n and n + 2 (mod 3)
+    found = 1'b0;
+    for (int attempt = 0; attempt < 1000 && !found; attempt++) begin
+      for (int index = 0; index < 3; index++) begin
+        triangle_rows[index] = random_below(ROWS);
+        triangle_columns[index] = random_below(ROWS);
+      end
+      found = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        pair[0] = triangle_rows[index];
+        pair[1] = triangle_rows[(index + 1) % 3];
+        found &= pair[0] != pair[1] && pair[0] - pair[1] != 85 && pair[1] - pair[0] != 85
+          && level1_quiet(index_s1(pair, 2));
+        pair[0] = triangle_columns[index];
+        pair[1] = triangle_columns[(index + 2) % 3];
+        found &= pair[0] != pair[1] && level1_quiet(index_s1(pair, 2));
+        for (int other = 0; other < 3; other++) begin
+          found &= triangle_rows[index] != block_rows[other] && triangle_columns[index] != block_columns[other];
+        end
+      end
+    end
+    if (!found) begin
+      return 1'b0;
+    end
+
+    for (int index = 0; index < 3; index++) begin
+      pattern_rows[triangle_rows[index]][triangle_columns[index]] ^= 1'b1;
+      pattern_rows[triangle_rows[index]][triangle_columns[(index + 2) % 3]] ^= 1'b1;
+      for (int other = 0; other < 3; other++) begin
+        pattern_rows[block_rows[index]][block_columns[other]] ^= 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Patterns whose level-3 decodes take the cube root, where S5 of a line equals S1^5. Few
+  // correctable patterns have such a line, so these came from a search with the reference
+  // model, one for each of the five norms that a cube can have. Each error is a row and a
+  // column, and -1 fills the unused places.
+  localparam int CUBE_CASES = 5;
+  localparam int CUBE_ERRORS = 8;
+  localparam int CUBE_PATTERNS [CUBE_CASES][CUBE_ERRORS][2] = '{
+    '{'{18, 45}, '{18, 123}, '{64, 45}, '{64, 71}, '{64, 123}, '{82, 45}, '{82, 71}, '{106, 123}},
+    '{'{4, 85}, '{4, 112}, '{63, 70}, '{63, 112}, '{98, 70}, '{98, 85}, '{98, 112}, '{-1, -1}},
+    '{'{27, 18}, '{27, 36}, '{27, 119}, '{77, 18}, '{77, 119}, '{103, 18}, '{103, 36}, '{103, 58}},
+    '{'{11, 9}, '{11, 20}, '{37, 18}, '{37, 20}, '{37, 26}, '{99, 20}, '{99, 26}, '{111, 9}},
+    '{'{72, 0}, '{72, 2}, '{72, 56}, '{81, 2}, '{81, 56}, '{81, 127}, '{88, 0}, '{88, 127}}
+  };
+  localparam int CUBE_FLIPS [CUBE_CASES][6] = '{
+    '{1, 1, 0, 2, 0, 6},
+    '{2, 3, 0, 2, 0, 6},
+    '{2, 4, 0, 2, 0, 6},
+    '{3, 5, 0, 0, 0, 6},
+    '{2, 2, 2, 0, 6, 0}
+  };
+
+  // These take the first clean codeword as it is, so that they draw no random numbers
+  function automatic void add_cube_cases();
+    int clean;
+    int row;
+    int column;
+    clean = -1;
+    for (int index = file_codewords - 1; index >= 0; index--) begin
+      if (clean_case(index)) begin
+        clean = index;
+      end
+    end
+    for (int pattern = 0; pattern < CUBE_CASES && codewords < MAX_CODEWORDS; pattern++) begin
+      for (int line = 0; line < ROWS; line++) begin
+        base_rows[line] = clean >= 0 ? case_words[expected_word(clean, line)] : '0;
+        pattern_rows[line] = '0;
+      end
+      for (int error = 0; error < CUBE_ERRORS; error++) begin
+        row = CUBE_PATTERNS[pattern][error][0];
+        column = CUBE_PATTERNS[pattern][error][1];
+        if (row >= 0) begin
+          pattern_rows[row][column] ^= 1'b1;
+        end
+      end
+      if (!decode_pattern(CUBE_FLIPS[pattern])) begin
+        fail($sformatf("bench model: cube pattern %0d decodes to flips %p", pattern, model_flips));
+      end
+      keep_pattern();
+    end
+  endfunction
+
+  // Adds the directed cases: cube roots, column sweeps in the four row quarters, block sweeps
+  // over the 32 bits of a tile column, and C2 to R3 chains
+  function automatic void add_list_cases(input int chains);
+    int attempts;
+    bit reached;
+    if (!gf_ready) begin
+      gf_init();
+    end
+    add_cube_cases();
+
+    for (int shift = 0; shift < 4 && codewords < MAX_CODEWORDS; shift++) begin
+      attempts = 0;
+      do begin
+        draw_base();
+        reached = draw_column_sweep(shift) && decode_pattern('{0, 128, 0, 0, 0, 0});
+        attempts++;
+      end while (!reached && attempts < 20);
+      if (!reached) begin
+        fail($sformatf("bench model: no column sweep for shift %0d", shift));
+      end
+      keep_pattern();
+    end
+
+    for (int step = 0; step < 13 && codewords < MAX_CODEWORDS; step++) begin
+      attempts = 0;
+      do begin
+        draw_base();
+        reached = draw_block_sweep(step) && decode_pattern('{0, 0, 0, 6, 0, 0});
+        attempts++;
+      end while (!reached && attempts < 40);
+      if (!reached) begin
+        fail($sformatf("bench model: no block for step %0d", step));
+      end
+      keep_pattern();
+    end
+
+    for (int chain = 0; chain < chains && codewords < MAX_CODEWORDS; chain++) begin
+      attempts = 0;
+      do begin
+        draw_base();
+        reached = draw_outer_chain() && decode_pattern('{0, 0, 0, 6, 9, 0});
+        attempts++;
+      end while (!reached && attempts < 40);
+      if (!reached) begin
+        fail($sformatf("bench model: no C2 to R3 chain %0d", chain));
+      end
+      keep_pattern();
+    end
+  endfunction
+
 endpackage

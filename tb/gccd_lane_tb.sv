@@ -12,6 +12,7 @@ module gccd_lane_tb;
   localparam int BUDGET = 352 + 3072 / gccd_pkg::D;
   localparam int STATUS_TIMEOUT = 2 * BUDGET;
   localparam int MODEL_CASES = 24;
+  localparam int CHAIN_CASES = 24;
 
   // Every drive lands DRIVE_NS after a clock edge, so the lane samples it at the next edge
   // in every simulator, whatever order the processes of one edge run in.
@@ -477,6 +478,13 @@ module gccd_lane_tb;
     run_sustained(file_codewords, count);
   endtask
 
+  // Directed cases for the cube roots and the column lists, and chains from C2 into R3
+  task automatic run_lists();
+    check_model();
+    add_list_cases(CHAIN_CASES);
+    run_sustained(file_codewords, codewords - file_codewords);
+  endtask
+
   // A grant while passes run, a second fill while a finished codeword waits, a late grant
   task automatic run_slots();
     fill_own(0);
@@ -606,6 +614,7 @@ module gccd_lane_tb;
       "workload": run_workload();
       "cases": run_sustained(0, codewords);
       "model": run_model(MODEL_CASES);
+      "lists": run_lists();
       "slots": run_slots();
       "reset": run_reset();
       "hops": run_hops();
