@@ -57,3 +57,14 @@ reason = "status is addressed by hop count, so a lane forwards the three farther
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's clock gates take scan_en as their test enable and the lane has no reset synchronizer, since its reset comes from the top's; test_mode stays on the lane's north edge as the plan's port list gives it, so that a later lane-level test control needs no new pin"
+
+# Outline, fixed at RTL freeze from 62% utilization at the floorplan
+[[goal]]
+figure = "die_width_um"
+min = 1442.40
+max = 1442.40
+
+[[goal]]
+figure = "die_height_um"
+min = 1498.56
+max = 1498.56
