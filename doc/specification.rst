@@ -733,7 +733,16 @@ The die is a strip of 6931.20 x 1540.14 um, a ratio of 4.50. From west to
 east it holds lane 0, lane 1, the top region, lane 2 and lane 3. Lanes 2 and 3
 are mirrored so that every near edge faces the top. This outline was sized
 from the first synthesis at D = 1 and placed at both levels in run place-3.
-RTL freeze has not been declared yet, and the final outline is set then.
+It was kept at RTL freeze and is now fixed, since the sign-off configuration
+of each level holds its width and height as goals.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 0b70900, whose last change declared the row-list
+ring as a packed array so that the sign-off RTL reader takes it as registers.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/`` with that reason.
 
 Outline
 -------
@@ -887,6 +896,12 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - model
      - 24 more codewords from the bench's own decoder model, after the model
        agrees with every case of the file
+   * - lane
+     - lists
+     - 46 directed codewords back to back: every column corrected by C1 in
+       each row quarter, 2 x 3 blocks corrected by C2 across a tile column,
+       C2 corrections that R3's outer decode depends on, and the five
+       cube-root cases of a level-3 decode
    * - lane
      - slots
      - a grant while passes run, a second fill while a finished codeword
