@@ -4,6 +4,7 @@
 module gccd_tb;
 
   import gccd_bench_pkg::*;
+  import gccd_top_bench_pkg::*;
 
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real RESET_NS = 80.0;
@@ -425,27 +426,35 @@ module gccd_tb;
   int core_release_edges = 0;
   int apb_release_edges = 0;
 
-  // det_ready rises at the fifth clk edge after rst_n is released, unless a hold is set
+  // det_ready rises at the fifth clk edge after rst_n is released, unless a hold is set.
+  // In test_mode the synchronizers pass each reset straight through, which takes away
+  // both release cycles.
   localparam int READY_RISE_EDGE = 5;
+
+  int release_cycles;
+  int ready_rise_edge;
+
+  assign release_cycles = test_mode ? 0 : RELEASE_CYCLES;
+  assign ready_rise_edge = READY_RISE_EDGE - RELEASE_CYCLES + release_cycles;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       core_reset_seen = 1'b1;
       core_release_edges = 0;
     end
-    if (core_reset_seen && core_release_edges < RELEASE_CYCLES) begin
+    if (core_reset_seen && (rst_n !== 1'b1 || core_release_edges < release_cycles)) begin
       if (det_ready !== 1'b0 || dec_valid !== 1'b0) begin
         fail($sformatf("cycle %0d: det_ready %b dec_valid %b in core reset", cycle, det_ready, dec_valid));
       end
     end else if (core_reset_seen && $isunknown({det_ready, dec_valid})) begin
       fail($sformatf("cycle %0d: det_ready %b dec_valid %b", cycle, det_ready, dec_valid));
-    end else if (core_reset_seen && core_release_edges < READY_RISE_EDGE && det_ready !== 1'b0) begin
+    end else if (core_reset_seen && core_release_edges < ready_rise_edge && det_ready !== 1'b0) begin
       fail($sformatf("cycle %0d: det_ready rose at edge %0d after the core reset", cycle, core_release_edges));
-    end else if (core_reset_seen && core_release_edges == READY_RISE_EDGE && hold_from > 1.0e11
+    end else if (core_reset_seen && core_release_edges == ready_rise_edge && hold_from > 1.0e11
                  && det_ready !== 1'b1) begin
-      fail($sformatf("cycle %0d: det_ready still 0 after the fifth edge from the core reset", cycle));
+      fail($sformatf("cycle %0d: det_ready still 0 after edge %0d from the core reset", cycle, ready_rise_edge));
     end
-    if (rst_n === 1'b1 && core_release_edges <= READY_RISE_EDGE) begin
+    if (rst_n === 1'b1 && core_release_edges <= ready_rise_edge) begin
       core_release_edges++;
     end
   end
@@ -455,14 +464,14 @@ module gccd_tb;
       apb_reset_seen = 1'b1;
       apb_release_edges = 0;
     end
-    if (apb_reset_seen && apb_release_edges < RELEASE_CYCLES) begin
+    if (apb_reset_seen && (presetn !== 1'b1 || apb_release_edges < release_cycles)) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
         fail($sformatf("%0t: apb_pready %b apb_pslverr %b in APB reset", $realtime, apb_pready, apb_pslverr));
       end
     end else if (apb_reset_seen && apb_pready !== 1'b1) begin
       fail($sformatf("%0t: apb_pready %b out of reset", $realtime, apb_pready));
     end
-    if (presetn === 1'b1 && apb_release_edges < RELEASE_CYCLES) begin
+    if (presetn === 1'b1 && apb_release_edges < release_cycles) begin
       apb_release_edges++;
     end
   end
@@ -670,10 +679,18 @@ module gccd_tb;
 
   // dec_ready low for a long stretch while the block is full
   task automatic run_backpressure();
+    int waited;
     gap_percent = 10;
     ready_percent = 70;
     queue_cases(0, 9);
-    wait (codewords_out >= 1);
+    waited = 0;
+    while (codewords_out < 1 && waited < WAIT_LIMIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= WAIT_LIMIT) begin
+      fail($sformatf("backpressure: no codeword out by cycle %0d", cycle));
+    end
     ready_low = 1'b1;
     wait_cycles(BUDGET);
     ready_low = 1'b0;
@@ -683,14 +700,25 @@ module gccd_tb;
   endtask
 
   // Every lane holds a finished codeword and both reorder slots are full, then all of them
-  // drain back to back in arrival order
+  // drain back to back in arrival order. Codewords 1 to 4 each leave while the next one
+  // drains into the other reorder slot, so the top alone sets their rate, 256 beats and a
+  // 128-cycle drain apiece.
+  localparam int TOP_INTERVAL = 384;
+
   task automatic run_drains();
+    longint span;
     ready_low = 1'b1;
     queue_cases(0, 8);
     wait_sent();
     wait_cycles(BUDGET + 600);
     ready_low = 1'b0;
     wait_all_out("drains");
+    if (last_beat_cycles.size() == 8) begin
+      span = last_beat_cycles[4] - last_beat_cycles[0];
+      if (span > 4 * TOP_INTERVAL) begin
+        fail($sformatf("codewords 1 to 4 took %0d cycles after codeword 0, over 4 x %0d", span, TOP_INTERVAL));
+      end
+    end
   endtask
 
   // Early and missing det_last
@@ -802,6 +830,7 @@ module gccd_tb;
 
   // presetn alone in mid-traffic, with an access set up during the reset, then one that clears a hold
   task automatic run_reset_apb();
+    int waited;
     gap_percent = 5;
     ready_percent = 85;
     queue_cases(0, 5);
@@ -817,7 +846,14 @@ module gccd_tb;
     join
     expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
 
-    wait (codewords_out >= 2);
+    waited = 0;
+    while (codewords_out < 2 && waited < WAIT_LIMIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= WAIT_LIMIT) begin
+      fail($sformatf("reset_apb: %0d codewords out by cycle %0d, 2 expected", codewords_out, cycle));
+    end
     set_hold(1'b1);
     ready_low = 1'b1;
     settle_pclk(6);
@@ -897,6 +933,63 @@ module gccd_tb;
     pulse_reset(1'b1, 1'b1, RESET_NS);
   endtask
 
+  // Traffic and each reset with test_mode high, where the resets skip their synchronizers.
+  // The monitors then expect apb_pready with presetn and det_ready at the third edge.
+  task automatic run_test_mode();
+    gap_percent = 5;
+    ready_percent = 90;
+    queue_cases(0, 2);
+    wait_cycles(400 + random_below(400));
+    fork
+      pulse_reset(1'b0, 1'b1, RESET_NS);
+      begin
+        wait (presetn === 1'b0);
+        expect_read(ID_ADDRESS, ID_VALUE, 1'b0);
+      end
+    join
+    expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
+    wait_all_out("test_mode traffic");
+    settle_pclk(COUNT_SETTLE);
+    check_counters("test_mode traffic");
+
+    // det_valid held through rst_n, so the first beat goes in at the third edge
+    offer_in_reset = 1'b1;
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+      begin
+        wait (rst_n === 1'b0);
+        queue_cases(2, 1);
+      end
+    join
+    offer_in_reset = 1'b0;
+    settle_pclk(4);
+    expect_read(STATUS_ADDRESS, 32'h1, 1'b0);
+    wait_all_out("test_mode after rst_n");
+    settle_pclk(COUNT_SETTLE);
+    check_counters("test_mode after rst_n");
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    settle_pclk(4);
+    check_counters("test_mode after both resets");
+  endtask
+
+  // Codewords whose patterns reach the outer decoders of every lane. The lanes take them in
+  // turn, and the kinds step so that two seeds in a row give each lane all eight.
+  task automatic run_lanes(input int count);
+    pattern_t kind;
+    int codeword;
+    for (int index = 0; index < count; index++) begin
+      kind = pattern_t'((index % 4 + index / 4 + 4 * int'(seed)) % PATTERN_KINDS);
+      codeword = add_pattern_case(kind, index + int'(seed));
+      $display("case %0d: %s, flips %0d %0d %0d %0d %0d %0d, S5 errors %0d, status %h", codeword,
+               kind.name(), model_flips[0], model_flips[1], model_flips[2], model_flips[3], model_flips[4],
+               model_flips[5], model_outer5, model_status());
+      send_queue.push_back(case_item(codeword, 255));
+    end
+    wait_all_out("lanes");
+    settle_pclk(COUNT_SETTLE);
+    check_counters("lanes");
+  endtask
+
   // Random traffic with model cases, framing errors, stalls and register reads
   task automatic run_random();
     int roll;
@@ -963,6 +1056,7 @@ module gccd_tb;
     end
 
     // Both resets from a known edge, so that no output is judged before reset acts
+    test_mode = test_name == "test_mode";
     #1.0;
     assert_core_reset();
     assert_apb_reset();
@@ -980,6 +1074,8 @@ module gccd_tb;
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
       "random": run_random();
+      "lanes": run_lanes(16);
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
