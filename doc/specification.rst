@@ -922,7 +922,9 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - dec_ready low for long stretches while the block is full
    * - top
      - drains
-     - every lane and both reorder slots full, then drained back to back
+     - every lane and both reorder slots full, then drained back to back.
+       Codewords 1 to 4 must leave within 4 x 384 cycles, 256 beats and a
+       128-cycle drain each.
    * - top
      - framing
      - early and missing det_last
@@ -940,6 +942,17 @@ Each bench run is chosen with a plusarg (+test=NAME):
    * - top
      - random
      - random traffic with framing errors, stalls and register reads
+   * - top
+     - lanes (+seed=N)
+     - 16 codewords whose errors are aimed at one outer decode each (two or
+       three rows fixed at R2 or columns at C2, level-3 lines with one or two
+       errors in the S5 vector, and blocks that give columns two list
+       entries), taken by the lanes in turn. Seeds 7 and 8 give every lane
+       every kind.
+   * - top
+     - test_mode
+     - resets with test_mode high, where the synchronizers are bypassed, so
+       apb_pready rises with presetn and det_ready at the third clk edge
 
 Test vectors
 ------------
