@@ -228,9 +228,9 @@ ifneq ($(wildcard flow/route.tcl),)
 CI_LAYOUT := route
 endif
 endif
-CI_STEPS := design-gccd_lane design-gccd equiv-gccd_lane \
-            $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane \
-            abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd \
+CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd equiv-gccd_lane \
+            $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane scan-gccd_lane \
+            abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd scan-gccd \
             equiv-final-gccd flat-timing clock-tree coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \

@@ -6,10 +6,11 @@ module gccd_lane_xcheck_tb;
   localparam realtime RESET_LENGTH = 4 * 20ns;
   localparam int CASE_WORDS = 1 + 16 * 257;
   localparam int IDLE_CYCLES = 200;
-  localparam int DONE_CYCLES = 2000;
+  // The lane's cycle budget for one codeword, 352 + 3072 / D at D = 1
+  localparam int DONE_CYCLES = 3424;
   localparam int FAR_ROWS = 4;
   localparam int REPORTED = 10;
-  localparam realtime WATCHDOG = 40us;
+  localparam realtime WATCHDOG = 80us;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
