@@ -123,6 +123,12 @@ $(BUILD)/$(1)/$(1)_4_place.png: $(BUILD)/$(1)/4_place.def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
 
+$(BUILD)/$(1)/$(1)_7_final.png: $(BUILD)/$(1)/7_final.def flow/picture.tcl
+	@echo "picture of the routed $(1)"
+	@GCCD_DESIGN=$(1) GCCD_BUILD=$(BUILD)/$(1) GCCD_PICTURE_STAGE=7_final \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/picture_final.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture_final.log; exit 1; }
+
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
@@ -130,7 +136,7 @@ place-$(1): $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 route-$(1): $(BUILD)/$(1)/6_route.odb
 final-$(1): $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.gds
-picture-$(1): $(BUILD)/$(1)/$(1)_4_place.png
+picture-$(1): $(BUILD)/$(1)/$(1)_4_place.png $(BUILD)/$(1)/$(1)_7_final.png
 
 bench-$(1):
 	$$(call simulate,$(1))
