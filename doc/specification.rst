@@ -713,7 +713,44 @@ and the short side is a register and a pin buffer, under 1 ns. The channel
 adds a few picoseconds. Note that the two sides' allowances together (6.5 ns)
 exceed the 6.25 ns of the hop, so the lane's own checks do not prove a hop
 alone. The flat timing run across the hierarchy does, with the real clock
-skew between lanes. It has not run yet.
+skew between lanes (``make flat-timing``). On the layouts of commit 8a8a6ef
+the worst hop had 3.80 ns of setup slack at the slow corner and 0.29 ns of
+hold slack at the fast corner, and neighbouring lanes' port registers were
+clocked at most 0.082 ns apart (run r04).
+
+Exceptions
+----------
+
+Each exception is inside one clock, so each rests on a proof or on the
+interface rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Why it holds
+   * - setup from ``scan_in[*]``
+     - func
+     - The RTL reads no ``scan_in`` bit, and the final netlist of each level
+       is proved equal to its RTL with ``scan_en`` held at 0
+       (``make equiv-final``), so no value on ``scan_in`` reaches a register
+       or an output in this mode.
+   * - setup to ``scan_out[*]``
+     - func
+     - ``scan_out`` is defined only while ``scan_en`` is 1 (interface, scan
+       ports), and shift mode times these paths at 40 ns. No proof inside the
+       design can cover the tester's side, so this one stands on the
+       interface rule alone. Hold stays timed.
+   * - max delay, no hold, between clk and pclk
+     - both
+     - Every crossing goes through a two-flop synchronizer or a handshake
+       qualified by one, which the sign-off command's crossing check proves
+       on the netlist.
+   * - max delay, no hold, from ``rst_n`` and ``presetn``
+     - both
+     - Each reset is asserted asynchronously and released through a
+       synchronizer in each domain.
 
 SRAM reads
 ----------

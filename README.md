@@ -27,12 +27,18 @@ Everything is built under `build/`.
 | `make unit` | runs the unit benches in `tb/unit/` in the simulator |
 | `make synth` | synthesizes the lane, then the top |
 | `make floorplan`, `make pdn`, `make place` | the layout stages of both levels, the lane first |
+| `make final-LEVEL` | the clock tree, routing, fill and GDS of one level |
 | `make abstract` | the lane's LEF and Liberty views at the slow, typical and fast corners |
+| `make picture` | pictures of the placed and the routed layout of each level |
 | `make early` | `signoff run --early` on each placed level |
-| `make check` | the floorplan and scan check of each placed level |
+| `make check` | the floorplan and scan check of each placed level (`scripts/check_floorplan.py`) |
+| `make xcheck-LEVEL`, `make scan-LEVEL` | the four-state reset check and the scan shift check (`tests/`) |
 | `make equiv` | proves each synthesized netlist equal to its RTL |
-| `make mutants` | the sign-off command's mutant check on both benches |
-| `make signoff` | every level to GDS, then the whole sign-off run, lane first |
+| `make equiv-final` | proves each final netlist, with scan and the clock tree, equal to its RTL |
+| `make flat-timing` | times the whole decoder flat, every lane from its own netlist and parasitics, at the slow and fast corners in both modes |
+| `make clock-tree` | insertion delay and skew of each level's tree, and between neighbouring lanes |
+| `make coverage`, `make mutants` | the sign-off command's coverage and mutant checks on both benches |
+| `make signoff` | every level to GDS, then the whole sign-off run, lane first, then flat timing and the tree check |
 
 Each target also exists for one level, as in `make place-gccd_lane` or `make early-gccd`. A stage
 is redone only when the content of its inputs changes, and `THREADS` (4 by default) sets the
@@ -40,17 +46,20 @@ threads of each tool.
 
 `make ci` runs these steps, each one even where an earlier one failed:
 
-1. The sign-off command's lock, design and bench checks on both levels.
+1. The sign-off command's lock, design and bench checks on both levels, and the four-state
+   reset check of both levels.
 2. The proof that the lane's synthesized netlist equals its RTL.
-3. The lane's flow at full size, as far as the layout scripts reach (up to detailed routing),
-   with `signoff run --early` on its placed DEF and the floorplan check.
+3. The lane's flow at full size through detailed routing, with `signoff run --early` on its
+   placed DEF, the floorplan check and the scan shift check.
 4. The lane's abstract, then steps 2 and 3 for the top.
+5. The proofs that both final netlists equal their RTL, flat timing and the clock tree check.
+6. The sign-off command's coverage and mutant checks on both levels.
 
 A layout stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and
 from routing on also on an unrouted net, a router DRC violation or negative slack. The early
 sign-off run fails on a constraint that matches nothing. A known miss stands in
 `signoff/pending` with its figure until it is closed. The sign-off command reads its own rows
-there, and a row keyed by a step's name (such as `route-gccd`) keeps that step from failing CI.
+there, and a row keyed by a step's name (such as `clock-tree`) keeps that step from failing CI.
 
 ## Layout
 
