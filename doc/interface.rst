@@ -156,7 +156,9 @@ Top ports
      - 18
      - clk
      -
-     - chain outputs, same order, 0 in the RTL until stitching
+     - chain outputs, same order, 0 in the RTL until stitching. Defined
+       only while scan_en is 1; in func they show the chains' last flops
+       and must not be used.
 
 "In reset" is the value while the port's domain is in reset, including the two
 release cycles of its synchronizer. An empty entry means the value is not

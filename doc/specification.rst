@@ -739,7 +739,7 @@ interface rules.
    * - setup to ``scan_out[*]``
      - func
      - ``scan_out`` is defined only while ``scan_en`` is 1 (interface, scan
-       ports), and shift mode times these paths at 40 ns. No proof inside the
+       ports table), and shift mode times these paths at 40 ns. No proof inside the
        design can cover the tester's side, so this one stands on the
        interface rule alone. Hold stays timed.
    * - max delay, no hold, between clk and pclk
