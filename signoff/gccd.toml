@@ -46,7 +46,7 @@ reason = "control bits between clk and pclk cross only into the first stage of a
 
 [[crossing]]
 scheme = "qualified"
-from = ["*"]
+from = ["u_event_sync.held_*"]
 reason = "counter events and their words are held in the source domain until the handshake request, passed through gccd_sync, lets the destination take them"
 
 # Unread inputs
@@ -71,3 +71,11 @@ figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 4.3
 max = 4.7
+
+# Scan inputs in func
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "func has no setup check from scan_in, which makes the ports asynchronous here; each lane's scan_in reaches only the scan data pins of its first flops, which scan_en = 0 deselects, as the proof of each final netlist with scan_en held at 0 shows, so nothing crosses while the design runs"
