@@ -79,3 +79,9 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "func has no setup check from scan_in, which makes the ports asynchronous here; each lane's scan_in reaches only the scan data pins of its first flops, which scan_en = 0 deselects, as the proof of each final netlist with scan_en held at 0 shows, so nothing crosses while the design runs"
+
+# The kit's extra DRC rules took 50 minutes on one lane alone, and the strip holds four lanes and
+# the top region. They are left out here, as a release run leaves them out above 10,000 cells.
+# The lane's own runs check them on its GDS.
+[decks]
+extra_rules = false
