@@ -4,7 +4,11 @@ Runs
 One row per run that reached a stage. Setup figures are at the slow corner in
 func mode; before the clock tree they use ideal clocks and placement parasitics.
 Records of the runs that decided something are in the files named in the last
-column.
+column. ``signoff.csv`` holds the main figures of the last recorded sign-off run
+of each level, as ``signoff run --record`` writes them, and the sign-off
+command's record check compares every later run with it. ``reports/`` holds
+excerpts of the sign-off, flat timing and tree reports, each headed by the
+command that wrote it.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +112,25 @@ column.
      - 0
      - 10,608,000 core
      - r03_first_route
+   * - route-2
+     - 8a8a6ef
+     - lane, D = 1
+     - final (GDS), whole sign-off run
+     - +0.471
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,464,362 (cells and SRAMs, 69%)
+     - r04_signoff
+   * - route-2
+     - 8a8a6ef
+     - top, D = 1
+     - final (GDS), whole sign-off run
+     - +0.431
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 10,675,018 die
+     - r04_signoff

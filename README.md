@@ -63,32 +63,46 @@ there, and a row keyed by a step's name (such as `clock-tree`) keeps that step f
 
 ## Layout
 
-![The placed strip: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3](doc/gccd_placed.png)
+![The routed strip: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3](doc/gccd_routed.png)
 
-The picture is written by `flow/picture.tcl` from the top's placed DEF (commit 5b3058d).
+![The routed lane: four bank SRAMs in the corners, pins on the north and south edges](doc/gccd_lane_routed.png)
+
+The pictures are drawn by `flow/picture.tcl` (`make picture`) from the final DEF of each level,
+on the layouts of commit 8a8a6ef. `doc/gccd_placed.png` is the placed strip of commit 5b3058d.
 
 ## Targets
 
-Figures from the flow at commit 5b3058d (slow 1.08 V 125 C for setup, fast corner for hold, flow
-parasitics, not the sign-off command's extraction) and from `signoff run --only design,bench`.
-The runs are recorded in `runs/`.
+The RTL is frozen at commit 0b70900 (specification, section RTL freeze). The figures come from
+the layouts of commit 8a8a6ef: the whole sign-off run of the lane (`make signoff-gccd_lane`),
+the sign-off run of the top, flat timing (`make flat-timing`) and the tree check
+(`make clock-tree`). Sign-off times setup at the slow corner (1.08 V, 125 C) and hold at the fast
+one (1.32 V, -40 C), with its own extraction and 5% derate. Run r04 in `runs/` has the details.
 
 | Requirement | Target | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 155 MHz (6.45 ns) | lane WNS +0.488 ns, top +0.478 ns after routing | flow, 5b3058d |
-| Hold | no violation with 50 ps uncertainty | lane +0.092 ns, top +0.104 ns | flow, 5b3058d |
-| APB clock | 50 MHz (20 ns) | met in the top's routed timing | flow, 5b3058d |
-| Scan shift clock | 25 MHz (40 ns) | constrained, not yet reported separately | |
+| Core clock, slow corner | 155 MHz (6.45 ns) | lane setup slack +0.384 ns, top +0.417 ns, flat +0.431 ns | sign-off r04, flat timing |
+| Hold, 50 ps uncertainty | no violation | lane +0.086 ns, top +0.087 ns, flat +0.069 ns | sign-off r04, flat timing |
+| APB clock | 50 MHz (20 ns), asynchronous | met in both modes, crossings check passes | top sign-off r04 |
+| Scan shift clock | 25 MHz (40 ns) | shift setup slack lane +28.14 ns, flat +25.44 ns | sign-off r04, flat timing |
+| Modes | func and shift | both timed at slow, typical and fast | sign-off r04 |
+| Full scan, clock gates in every lane | every flop on a chain | lane 13,462 of 13,462 flops on 4 chains, 279 clock gates; shift check passes at both levels | `make scan-gccd_lane`, `make scan-gccd` |
+| Port budgets | detector 2.6 ns, decoded stream 2.9 ns, APB 9 ns | met, sign-off sdc and slack checks pass | top sign-off r04 |
+| Lane hops (design review R10) | every hop met flat | worst hop setup +3.80 ns, hold +0.29 ns; lanes' port registers 0.082 ns apart | flat timing r04 |
 | Decoder units | D from 1 to 4 | D = 1, nearest the 29,000-cell estimate | synth-4, r01 |
-| Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | lane bench workload |
-| Sustained codeword interval | (lane-limited at D = 1) | 580 cycles | top bench workload |
-| Lane size | about 29,000 cells and four SRAMs | 41,512 cells, 13,462 registers | synthesis, 018dde6 |
-| Top size | about 18,000 own cells and eight SRAMs | 6,714 own cells | synthesis, 5b3058d |
-| Lane utilization | 62% | 62.0% at floorplan, 66% placed | place-3 and later |
-| Outline | strip about 4.5:1 | 6931.20 x 1540.14 um (4.50:1) | place-3 |
-| Channels between lanes | at most 50 um | 40.32 um | place-3 |
-| Router DRC | none | 0 at both levels | flow, 5b3058d |
-| Static IR drop | 2% per rail (1% lane, 1% top) | not yet measured on this outline | |
-| Sign-off | SIGNOFF PASS at both levels | not run on this outline | |
+| Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | lane sign-off bench |
+| Sustained codeword interval | (lane-limited at D = 1) | 580 cycles | top sign-off bench |
+| Lane size | about 29,000 cells and four SRAMs | 41,508 cells, 13,462 registers | lane sign-off size |
+| Top size | about 18,000 own cells and eight SRAMs | 6,706 own cells | top sign-off size |
+| Lane utilization | 62% | 62.0% at floorplan, 68.6% routed | place-3, lane sign-off |
+| Outline | strip about 4.5:1, set at RTL freeze | 6931.20 x 1540.14 um (4.50:1), die_area_um2 10,675,018; lane 1442.40 x 1498.56 um | top sign-off placement and goals |
+| Channels between lanes | at most 50 um | 40.32 um | `make check` |
+| Pin sides | detector mid-south, decoded stream and APB mid-north, none on short edges | as required | `make check` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 wire; routing top layer Metal5 | sign-off routing, `make check` |
+| Static IR drop | 2% per rail (1% lane, 1% top) | lane 0.043%, top 0.30% (lanes' power from their views) | sign-off ir r04 |
+| DRC, LVS | no violation, no waiver | lane 0 markers of 862 rules, LVS clean; top see below | sign-off r04 |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.6% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
+| Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
 
-The design is not signed off. The RTL is not frozen yet. Open items stand in `signoff/pending`.
+The design is not signed off yet. Open items stand in `signoff/pending`, and run r04 says what
+each sign-off run found.
