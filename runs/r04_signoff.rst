@@ -150,3 +150,53 @@ is recorded, and a clear that is never reset but loads 0 on the first edge in re
 The top's are a reset synchronizer stage that lets the counters out one pclk early,
 a choice between free lanes that the ports can't see, and three lane-internal
 changes that are equivalent at D = 1.
+
+Whole sign-off runs
+-------------------
+
+Both levels ran whole on the layouts of commit 8a8a6ef. The lane's run
+(``make signoff-gccd_lane``) passed 29 checks and failed only ``record``,
+because ``runs/signoff.csv`` had no row for it yet. A partial run with
+``--record`` wrote the row. The top's run (``signoff run signoff/gccd.toml
+--record``) passed 29 checks and failed ``levels``, since the lane's report then
+said FAIL. Excerpts are in ``reports/signoff_gccd_lane_run1.txt`` and
+``reports/signoff_gccd_run1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup slack, func, slow (ns)
+     - +0.384
+     - +0.417
+   * - hold slack, fast (ns)
+     - +0.086
+     - +0.087
+   * - setup slack, shift, slow (ns)
+     - +28.143
+     - +25.479
+   * - IR drop, VDD and VSS
+     - 0.041% and 0.043%
+     - 0.30% and 0.08%
+   * - power, workload at 6.45 ns (mW)
+     - 59.3
+     - 260.7, lanes included
+   * - DRC
+     - 0 markers, 862 rules with the kit's extra rules
+     - 0 markers, main rules
+   * - LVS
+     - clean
+     - clean, lanes from the lane's run
+   * - die area (um2)
+     - 2,161,523
+     - 10,675,018
+
+The top's run leaves out the kit's extra DRC rules (``[decks] extra_rules =
+false``), as a release run does above 10,000 cells. The lane's DRC step, extra
+rules included, took 50 minutes, and the strip holds four lanes.
+Neither level's run checked metal density, since the block has no metal fill
+and the chip fills around it. The top's IR drop counts the lanes' power only as
+their views give it. Static drop is fed from every TopMetal1 pin shape of the
+grid, as the chip's TopMetal2 grid will feed them.

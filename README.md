@@ -99,7 +99,7 @@ one (1.32 V, -40 C), with its own extraction and 5% derate. Run r04 in `runs/` h
 | Pin sides | detector mid-south, decoded stream and APB mid-north, none on short edges | as required | `make check` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 wire; routing top layer Metal5 | sign-off routing, `make check` |
 | Static IR drop | 2% per rail (1% lane, 1% top) | lane 0.043%, top 0.30% (lanes' power from their views) | sign-off ir r04 |
-| DRC, LVS | no violation, no waiver | lane 0 markers of 862 rules, LVS clean; top see below | sign-off r04 |
+| DRC, LVS | no violation, no waiver | lane 0 markers of 862 rules, LVS clean; top 0 markers (main rules, extra rules left to the lane as at a release), LVS clean; density not checked | sign-off r04 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.6% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
