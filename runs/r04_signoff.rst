@@ -200,3 +200,8 @@ Neither level's run checked metal density, since the block has no metal fill
 and the chip fills around it. The top's IR drop counts the lanes' power only as
 their views give it. Static drop is fed from every TopMetal1 pin shape of the
 grid, as the chip's TopMetal2 grid will feed them.
+
+A second whole run of the lane, with its row in ``runs/signoff.csv``, gave
+``SIGNOFF PASS gccd_lane: 30 passed`` on the same layout
+(``reports/signoff_gccd_lane_run2.txt``). A clean clone ran ``.ci/run`` at
+commit 289ed8f: 24 passed, 0 failed, and the tree check open as listed.

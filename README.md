@@ -104,5 +104,5 @@ one (1.32 V, -40 C), with its own extraction and 5% derate. Run r04 in `runs/` h
 | Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
 
-The design is not signed off yet. Open items stand in `signoff/pending`, and run r04 says what
-each sign-off run found.
+The lane is signed off: its whole run gave SIGNOFF PASS (30 checks) on the layout of commit
+8a8a6ef. Open items stand in `signoff/pending`, and run r04 says what each sign-off run found.
