@@ -205,3 +205,7 @@ A second whole run of the lane, with its row in ``runs/signoff.csv``, gave
 ``SIGNOFF PASS gccd_lane: 30 passed`` on the same layout
 (``reports/signoff_gccd_lane_run2.txt``). A clean clone ran ``.ci/run`` at
 commit 289ed8f: 24 passed, 0 failed, and the tree check open as listed.
+
+With the lane signed off, a second whole run of the top gave
+``SIGNOFF PASS gccd: 31 passed`` on the same layouts, its figures within the
+recorded ones (``reports/signoff_gccd_run2.txt``).

@@ -104,5 +104,9 @@ one (1.32 V, -40 C), with its own extraction and 5% derate. Run r04 in `runs/` h
 | Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
 
-The lane is signed off: its whole run gave SIGNOFF PASS (30 checks) on the layout of commit
-8a8a6ef. Open items stand in `signoff/pending`, and run r04 says what each sign-off run found.
+Both levels are signed off on the layouts of commit 8a8a6ef: the lane's whole run gave SIGNOFF
+PASS with 30 checks, then the top's with 31, the lanes' level check included. The top's DRC ran
+the kit's main rules and left the extra rules to the lane's own run, as a release run does above
+10,000 cells, and neither level's DRC checked metal density, since the block carries no metal
+fill. Open items, such as the lane tree's 0.161 ns spread against its 0.15 ns goal, stand in
+`signoff/pending`, and run r04 says what each sign-off run found.
