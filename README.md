@@ -103,6 +103,7 @@ one (1.32 V, -40 C), with its own extraction and 5% derate. Run r04 in `runs/` h
 | Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.6% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (30 checks), top PASS (31 checks) | r04, `runs/reports/` |
 
 Both levels are signed off on the layouts of commit 8a8a6ef: the lane's whole run gave SIGNOFF
 PASS with 30 checks, then the top's with 31, the lanes' level check included. The top's DRC ran
