@@ -67,3 +67,10 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Outline fixed at RTL freeze: the strip of about 4.5:1 that four lanes at 62% utilization,
+# their channels and the top region give (6931.20 x 1540.14 um). The kit-update ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 10570000
+max = 10676000

@@ -31,3 +31,10 @@ uncertainty_ns = [0.05, 0.2]
 figure = "lane_cycles_over_budget"
 value = "bench_max_lane_cycles - 352 - 3072 / bench_decoder_units"
 max = 0
+
+# Outline fixed at RTL freeze from 62% utilization in the lane (1442.40 x 1498.56 um).
+# The kit-update ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 2140000
+max = 2162000
