@@ -36,14 +36,17 @@ endef
 
 # Layout stages
 # $(1): level, $(2): stage script in flow/, $(3): checks that end the run, $(4): more environment, $(5): name of the log
-define lay_out
-@mkdir -p $(BUILD)/$(1)
-@echo "$(strip $(2) of $(1) $(4)), log in $(BUILD)/$(1)/$(or $(5),$(2)).log"
-@GCCD_DESIGN=$(1) GCCD_BUILD=$(BUILD)/$(1) GCCD_SDC=$(SDC_$(1)) GCCD_THREADS=$(THREADS) \
-  GCCD_STAGE=flow/$(2).tcl GCCD_CHECKS='$(3)' $(4) \
-  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) --run-record $(BUILD)/$(1)/$(or $(5),$(2)).run.json \
-  tools/stage.tcl > $(BUILD)/$(1)/$(or $(5),$(2)).log 2>&1 \
-  || { tail -n 30 $(BUILD)/$(1)/$(or $(5),$(2)).log; exit 1; }
+lay_out = $(call lay_out_in,$(1),$(BUILD)/$(1),flow/$(2).tcl,$(3),$(4),$(or $(5),$(2)))
+
+# $(1): level, $(2): build folder, $(3): stage script, $(4): checks, $(5): more environment, $(6): name of the log
+define lay_out_in
+@mkdir -p $(2)
+@echo "$(strip $(notdir $(basename $(3))) of $(1) $(5)), log in $(2)/$(6).log"
+@GCCD_DESIGN=$(1) GCCD_BUILD=$(2) GCCD_SDC=$(SDC_$(1)) GCCD_THREADS=$(THREADS) \
+  GCCD_STAGE=$(3) GCCD_CHECKS='$(4)' $(5) \
+  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) --run-record $(2)/$(6).run.json \
+  tools/stage.tcl > $(2)/$(6).log 2>&1 \
+  || { tail -n 30 $(2)/$(6).log; exit 1; }
 endef
 
 # Checks that end each layout stage
@@ -106,26 +109,29 @@ done; exit $$failed
 endef
 
 # Equivalence of a netlist with the RTL
-# $(1): level, $(2): netlist, $(3): job folder in the level's build folder. The checker refuses
+# $(1): level, $(2): netlist, $(3): job name, $(4): job folder (the level's build folder and the
+# job name unless given), $(5): the lane's Liberty at the top (the frozen lane's unless given). The checker refuses
 # paths through links and inputs in its own folder, so the job runs in the real build folder with
 # copies of its inputs one folder below. A final netlist has scan: the job holds scan_en at 0, and
 # scan_out, which the RTL ties low, leaves both sides.
-define prove
-@rm -rf $(BUILD)/$(1)/$(3) && mkdir -p $(BUILD)/$(1)/$(3)/in
-@$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(LANE_LIBERTY_$(1)),--lib $(lib)) \
+prove = $(call prove_job,$(1),$(2),$(or $(4),$(BUILD)/$(1)/$(3)),$(or $(5),$(LANE_LIBERTY_$(1))))
+
+define prove_job
+@rm -rf $(3) && mkdir -p $(3)/in
+@$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(4),--lib $(lib)) \
   $(if $(filter gccd,$(1)),--blackbox gccd_lane) $(if $(filter-out 1_synth.v,$(notdir $(2))),--remove-port scan_out) \
-  -o $(BUILD)/$(1)/$(3)/in/reference.v \
-  --findings $(BUILD)/$(1)/$(3)/findings.txt $(RTL_$(1)) > $(BUILD)/$(1)/$(3)/reference.log 2>&1 \
-  || { tail -n 20 $(BUILD)/$(1)/$(3)/reference.log; exit 1; }
-$(if $(filter-out 1_synth.v,$(notdir $(2))),@$(PYTHON) scripts/drop_ports.py $(2) $(BUILD)/$(1)/$(3)/in/netlist.v --top $(1) --port scan_out,@cp $(2) $(BUILD)/$(1)/$(3)/in/netlist.v)
-@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/$(3)/in/stages
-$(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/$(3)/in/)
+  -o $(3)/in/reference.v \
+  --findings $(3)/findings.txt $(RTL_$(1)) > $(3)/reference.log 2>&1 \
+  || { tail -n 20 $(3)/reference.log; exit 1; }
+$(if $(filter-out 1_synth.v,$(notdir $(2))),@$(PYTHON) scripts/drop_ports.py $(2) $(3)/in/netlist.v --top $(1) --port scan_out,@cp $(2) $(3)/in/netlist.v)
+@cp -r $(BUILD)/$(1)/synth_stages $(3)/in/stages
+$(if $(4),@cp $(4) $(3)/in/)
 @{ echo "input_paths:"; \
    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
    echo "verilog_design1_top: '$(1)'"; \
    echo "verilog_design2_top: '$(1)'"; \
-   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBERTY) $(addprefix in/,$(notdir $(LANE_LIBERTY_$(1)))),'$(lib)'))]"; \
+   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBERTY) $(addprefix in/,$(notdir $(4))),'$(lib)'))]"; \
    echo "mode: replace"; \
    echo "golden_x: free"; \
    echo "coarse_cells: true"; \
@@ -134,11 +140,11 @@ $(if $(LANE_LIBERTY_$(1)),@cp $(LANE_LIBERTY_$(1)) $(BUILD)/$(1)/$(3)/in/)
    $(if $(filter-out 1_synth.v,$(notdir $(2))),echo "constants: {scan_en: 0}";) \
    echo "hints: ['in/stages']"; \
    echo "report_json: 'report.json'"; \
-   echo "budget_wall_s: 3600"; } > $(BUILD)/$(1)/$(3)/job.yaml
-@echo "equivalence of $(2) with the RTL, log in $(BUILD)/$(1)/$(3)/equiv.log"
-@cd $$(realpath $(BUILD)/$(1)/$(3)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
+   echo "budget_wall_s: 3600"; } > $(3)/job.yaml
+@echo "equivalence of $(2) with the RTL, log in $(3)/equiv.log"
+@cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
   || { tail -n 20 equiv.log; exit 1; }
-@tail -n 3 $(BUILD)/$(1)/$(3)/equiv.log
+@tail -n 3 $(3)/equiv.log
 endef
 
 # The team's tools, the kit and the flow platform come with the machine image
@@ -176,36 +182,57 @@ FLAT_TIMING_CORNERS := slow fast
 FLAT_TIMING_MODES := func shift
 
 # One timer session for each level, mode and corner
-# $(1): level, $(2): mode, $(3): corner. The top reads the lane's netlist and parasitics into
-# every lane instance, so it needs the lane's final layout as well as its own.
+# $(1): level, $(2): mode, $(3): corner, $(4): build folder of both levels, $(5): folder of the
+# results, $(6): more environment. The top reads the lane's netlist and parasitics into every
+# lane instance, so it needs the lane's final layout as well as its own.
 define flat_timing_run
-$(FLAT_TIMING)/$(1)_$(2)_$(3).passed: scripts/flat_timing.tcl $(SDC_$(1)) $(SIGNOFF_PROCS) \
-    $(BUILD)/$(1)/7_final.def $(if $(filter gccd,$(1)),$(LANE)/7_final.def)
-	@mkdir -p $(FLAT_TIMING)
+$(5)/$(1)_$(2)_$(3).passed: scripts/flat_timing.tcl $(SDC_$(1)) $(SIGNOFF_PROCS) \
+    $(4)/$(1)/7_final.def $(if $(filter gccd,$(1)),$(4)/gccd_lane/7_final.def)
+	@mkdir -p $(5)
 	@rm -f $$@
-	@echo "flat timing of $(1), $(2) mode, $(3) corner, log in $(FLAT_TIMING)/$(1)_$(2)_$(3).log"
-	@GCCD_DESIGN=$(1) SIGNOFF_MODE=$(2) GCCD_CORNER=$(3) GCCD_SDC=$(SDC_$(1)) GCCD_BUILD=$(BUILD) \
-	  GCCD_REPORT=$(FLAT_TIMING)/$(1)_$(2)_$(3).txt \
-	  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
-	  || { cat $(FLAT_TIMING)/$(1)_$(2)_$(3).txt 2> /dev/null || tail -n 20 $(FLAT_TIMING)/$(1)_$(2)_$(3).log; exit 1; }
+	@echo "flat timing of $(1) in $(4), $(2) mode, $(3) corner, log in $(5)/$(1)_$(2)_$(3).log"
+	@GCCD_DESIGN=$(1) SIGNOFF_MODE=$(2) GCCD_CORNER=$(3) GCCD_SDC=$(SDC_$(1)) GCCD_BUILD=$(4) \
+	  GCCD_REPORT=$(5)/$(1)_$(2)_$(3).txt $(6) \
+	  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { cat $(5)/$(1)_$(2)_$(3).txt 2> /dev/null || tail -n 20 $(5)/$(1)_$(2)_$(3).log; exit 1; }
 	@touch $$@
 endef
-$(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
-  $(eval $(call flat_timing_run,gccd,$(mode),$(corner)))))
-$(foreach corner,$(FLAT_TIMING_CORNERS),$(eval $(call flat_timing_run,gccd_lane,func,$(corner))))
 
-FLAT_TIMING_RUNS := $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
-  $(FLAT_TIMING)/gccd_$(mode)_$(corner).passed))
+# The frozen layouts with the installed kit, and the ECO layouts with the updated kit
+FLAT_TIMING_ECO := $(ECO)/flat_timing
+FLAT_TIMING_BUILD_frozen := $(BUILD)
+FLAT_TIMING_BUILD_eco := $(ECO)
+FLAT_TIMING_FOLDER_frozen := $(FLAT_TIMING)
+FLAT_TIMING_FOLDER_eco := $(FLAT_TIMING_ECO)
+FLAT_TIMING_ENVIRONMENT_eco := $(ECO_ENVIRONMENT)
+$(foreach set,frozen eco,\
+  $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
+    $(eval $(call flat_timing_run,gccd,$(mode),$(corner),$(FLAT_TIMING_BUILD_$(set)),$(FLAT_TIMING_FOLDER_$(set)),$(FLAT_TIMING_ENVIRONMENT_$(set))))))\
+  $(foreach corner,$(FLAT_TIMING_CORNERS),\
+    $(eval $(call flat_timing_run,gccd_lane,func,$(corner),$(FLAT_TIMING_BUILD_$(set)),$(FLAT_TIMING_FOLDER_$(set)),$(FLAT_TIMING_ENVIRONMENT_$(set))))))
+
+# $(1): folder of the results
+flat_timing_runs = $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),\
+  $(1)/gccd_$(mode)_$(corner).passed))
 
 # The clock tree is the same in both modes, so the functional runs serve for it.
-CLOCK_TREE_RUNS := $(foreach level,gccd_lane gccd,$(foreach corner,$(FLAT_TIMING_CORNERS),\
-  $(FLAT_TIMING)/$(level)_func_$(corner).passed))
+clock_tree_runs = $(foreach level,gccd_lane gccd,$(foreach corner,$(FLAT_TIMING_CORNERS),\
+  $(1)/$(level)_func_$(corner).passed))
 
-.PHONY: flat-timing clock-tree
-flat-timing: $(FLAT_TIMING_RUNS)
+# $(1): folder of the results
+define clock_tree_check
+$(PYTHON) scripts/clock_tree.py --output $(1)/clock_tree.txt \
+  $(foreach level,gccd_lane gccd,--sdc $(SDC_$(level)) \
+    $(foreach corner,$(FLAT_TIMING_CORNERS),--run $(level) $(corner) $(1)/$(level)_func_$(corner).tsv))
+endef
+
+.PHONY: flat-timing clock-tree flat-timing-eco clock-tree-eco
+flat-timing: $(call flat_timing_runs,$(FLAT_TIMING))
+	@for run in $(basename $^); do echo "$$(basename $$run): $$(tail -n 2 $$run.txt | paste -sd " ")"; done
+flat-timing-eco: $(call flat_timing_runs,$(FLAT_TIMING_ECO))
 	@for run in $(basename $^); do echo "$$(basename $$run): $$(tail -n 2 $$run.txt | paste -sd " ")"; done
 
-clock-tree: scripts/clock_tree.py $(CLOCK_TREE_RUNS)
-	$(PYTHON) scripts/clock_tree.py --output $(FLAT_TIMING)/clock_tree.txt \
-	  $(foreach level,gccd_lane gccd,--sdc $(SDC_$(level)) \
-	    $(foreach corner,$(FLAT_TIMING_CORNERS),--run $(level) $(corner) $(FLAT_TIMING)/$(level)_func_$(corner).tsv))
+clock-tree: scripts/clock_tree.py $(call clock_tree_runs,$(FLAT_TIMING))
+	$(call clock_tree_check,$(FLAT_TIMING))
+clock-tree-eco: scripts/clock_tree.py $(call clock_tree_runs,$(FLAT_TIMING_ECO))
+	$(call clock_tree_check,$(FLAT_TIMING_ECO))
