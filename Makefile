@@ -46,6 +46,12 @@ LANE_ABSTRACT_STAGE ?= 7_final
 LANE_VIEWS := $(LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/gccd_lane_$(corner).lib)
 LANE_LIBERTY_gccd := $(LANE)/gccd_lane_slow.lib
 
+# Kit-update ECO folders, which the make include's flat timing also reads
+ECO := $(BUILD)/eco
+KIT_UPDATE := $(ECO)/kit_update
+BANNED := eco/banned_cells.txt
+ECO_ENVIRONMENT := FLOW_HOME=$(abspath $(KIT_UPDATE))/flow GCCD_BANNED=$(BANNED)
+
 include tools/tools.mk
 
 # Layout scripts. A stage script counts for its own stage, and every other script in flow/ for all.
@@ -186,6 +192,97 @@ endef
 $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner))))
 $(LANE)/gccd_lane.lef: $(LANE)/gccd_lane_slow.lib
 	@test -s $@ || { echo "the lane's abstract wrote no $@"; exit 1; }
+
+# Kit-update ECO
+# A script derives the updated kit from the installed one into build/eco/kit_update. Each
+# level's ECO starts from that level's frozen final database and works in a folder of its own
+# under build/eco, where the frozen final stage and the lane's abstract run again with the
+# updated kit. The top's ECO takes the ECO lane's views.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_INPUTS := $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib $(PLATFORM)/lib/sg13g2_stdcell_*.lib) \
+              $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules $(KIT_RULES)
+ECO_LANE := $(ECO)/gccd_lane
+ECO_LANE_VIEWS := $(ECO_LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(ECO_LANE)/gccd_lane_$(corner).lib)
+LANE_LIBERTY_eco_gccd := $(ECO_LANE)/gccd_lane_slow.lib
+
+$(KIT_UPDATE)/kit_update.sig: eco/kit_update.py $(BANNED) $(KIT_INPUTS) FORCE
+	$(call signature,$(filter-out FORCE,$^),)
+$(KIT_UPDATE)/kit_update.txt: $(KIT_UPDATE)/kit_update.sig
+	$(PYTHON) eco/kit_update.py --banned $(BANNED) --kit $(KIT_REF) --kit-rules $(KIT_RULES) \
+	  --platform $(PLATFORM) --output $(KIT_UPDATE)
+	$(call written,$@)
+kit-update: $(KIT_UPDATE)/kit_update.txt
+
+# $(1): level, $(2): extra inputs (the ECO lane's views at the top)
+define eco_rules
+$(ECO)/$(1)/6_route.sig: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.spef eco/eco.tcl $(BANNED) \
+    $(KIT_UPDATE)/kit_update.txt $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) $(SDC_$(1)) $(SIGNOFF_PROCS) $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(ECO)/$(1)/6_route.odb: $(ECO)/$(1)/6_route.sig
+	$$(call lay_out_in,$(1),$(ECO)/$(1),eco/eco.tcl,$(ROUTE_CHECKS_$(1)),$$(ECO_ENVIRONMENT) GCCD_FROZEN=$(BUILD)/$(1),eco)
+	$$(call written,$$@)
+
+$(ECO)/$(1)/7_final.sig: $(ECO)/$(1)/6_route.odb flow/final.tcl $(call SHARED_FLOW,$(1)) $(LAYOUT_SCRIPTS) \
+    $(SDC_$(1)) $(SIGNOFF_PROCS) $(KIT_UPDATE)/kit_update.txt $(2) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(ECO)/$(1)/7_final.odb $(ECO)/$(1)/7_final.def $(ECO)/$(1)/7_final.gds $(ECO)/$(1)/7_final.v $(ECO)/$(1)/7_final.spef &: $(ECO)/$(1)/7_final.sig
+	$$(call lay_out_in,$(1),$(ECO)/$(1),flow/final.tcl,$(FINAL_CHECKS_$(1)),$$(ECO_ENVIRONMENT),final)
+	$$(call written,$(ECO)/$(1)/7_final.odb $(ECO)/$(1)/7_final.def $(ECO)/$(1)/7_final.gds $(ECO)/$(1)/7_final.v)
+
+$(ECO)/$(1)/$(1)_7_final.png: $(ECO)/$(1)/7_final.def flow/picture.tcl
+	@echo "picture of the ECO $(1)"
+	@GCCD_DESIGN=$(1) GCCD_BUILD=$(ECO)/$(1) GCCD_PICTURE_STAGE=7_final \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(ECO)/$(1)/picture_final.log 2>&1 || { tail -n 20 $(ECO)/$(1)/picture_final.log; exit 1; }
+
+eco-$(1): $(ECO)/$(1)/7_final.def $(ECO)/$(1)/7_final.gds
+
+# No banned cell, and the SRAMs and lanes where the frozen layout has them
+banned-$(1): $(ECO)/$(1)/7_final.def $(BUILD)/$(1)/7_final.def scripts/check_eco.py
+	$(PYTHON) scripts/check_eco.py --banned $(BANNED) --frozen $(BUILD)/$(1)/7_final.def --eco $(ECO)/$(1)/7_final.def
+
+check-eco-$(1): $(ECO)/$(1)/7_final.def
+	$(PYTHON) scripts/check_floorplan.py $(1) --def $(ECO)/$(1)/7_final.def
+
+equiv-eco-$(1): $(ECO)/$(1)/7_final.v $(LANE_LIBERTY_eco_$(1))
+	$$(call prove,$(1),$(ECO)/$(1)/7_final.v,equiv_final,$(ECO)/$(1)/equiv_final,$(LANE_LIBERTY_eco_$(1)))
+
+signoff-eco-$(1): eco-$(1)
+	$(SIGNOFF) run signoff/$(1)_eco.toml
+
+.PHONY: eco-$(1) banned-$(1) check-eco-$(1) equiv-eco-$(1) signoff-eco-$(1)
+endef
+
+# ECO lane views, one session a corner, and the check that its abstract is the frozen lane's
+define eco_lane_view
+$(ECO_LANE)/abstract_$(1).sig: $(ECO_LANE)/7_final.odb flow/abstract.tcl $(call SHARED_FLOW,gccd_lane) $(LAYOUT_SCRIPTS) \
+    $(SDC_gccd_lane) $(SIGNOFF_PROCS) $(KIT_UPDATE)/kit_update.txt FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
+$(ECO_LANE)/gccd_lane_$(1).lib: $(ECO_LANE)/abstract_$(1).sig
+	$$(call lay_out_in,gccd_lane,$(ECO_LANE),flow/abstract.tcl,,$$(ECO_ENVIRONMENT) GCCD_CORNER=$(1) GCCD_ABSTRACT_STAGE=7_final,abstract_$(1))
+	$$(call written,$$@ $(ECO_LANE)/gccd_lane.lef)
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call eco_lane_view,$(corner))))
+$(ECO_LANE)/gccd_lane.lef: $(ECO_LANE)/gccd_lane_slow.lib
+	@test -s $@ || { echo "the ECO lane's abstract wrote no $@"; exit 1; }
+# The ECO lane's abstract must equal the frozen lane's in outline, pins and obstructions. Only
+# the pins' antenna figures may differ, since the cells and wires behind some pins changed.
+$(ECO_LANE)/lef_diff.txt: $(ECO_LANE)/gccd_lane.lef $(LANE)/gccd_lane.lef
+	@diff <(grep -v '^ *ANTENNA' $(LANE)/gccd_lane.lef) <(grep -v '^ *ANTENNA' $(ECO_LANE)/gccd_lane.lef) > $@.new \
+	  || { echo "the ECO lane's LEF differs from the frozen lane's:"; head -n 20 $@.new; exit 1; }
+	@echo "LEF of the ECO lane against the frozen lane: no difference but antenna figures, $$(diff $(LANE)/gccd_lane.lef $(ECO_LANE)/gccd_lane.lef | grep -c '^[<>] *ANTENNA') antenna lines differ" | tee $@.new
+	@mv $@.new $@
+
+$(eval $(call eco_rules,gccd_lane,))
+$(eval $(call eco_rules,gccd,$(ECO_LANE_VIEWS) $(ECO_LANE)/lef_diff.txt $(ECO_LANE)/7_final.gds))
+$(ECO)/gccd/7_final.sig: $(ECO_LANE)/7_final.gds
+
+eco: eco-gccd_lane eco-gccd
+eco-abstract: $(ECO_LANE_VIEWS)
+banned: banned-gccd_lane banned-gccd
+equiv-eco: equiv-eco-gccd_lane equiv-eco-gccd
+.PHONY: kit-update eco eco-abstract banned equiv-eco
 
 # Whole steps
 .PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants signoff ci clean

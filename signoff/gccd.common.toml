@@ -1,0 +1,74 @@
+# Modes, port budgets, SRAMs, crossings and exceptions of the top, shared by the frozen and the ECO sign-off
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/gccd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/gccd.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL with the outputs tied low, and the flow swaps in scan flops and stitches the chains after the floorplan"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop gccd_reset_sync in each clock domain"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*first_stage*"]
+reason = "control bits between clk and pclk cross only into the first stage of a two-flop gccd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_sync.held_*"]
+reason = "counter events and their words are held in the source domain until the handshake request, passed through gccd_sync, lets the destination take them"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL holds one bit, hold_input, and every other register is read-only, so only apb_pwdata[0] is written anywhere; bits 31 to 1 read 0 and ignore writes, as the interface's register map gives them, and the port keeps the full APB3 width"
+
+# Outline, fixed at RTL freeze: the lanes' outline, four in a row with 40.32 um channels, and the top's region
+[[goal]]
+figure = "die_width_um"
+min = 6931.20
+max = 6931.20
+
+[[goal]]
+figure = "die_height_um"
+min = 1540.14
+max = 1540.14
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.3
+max = 4.7
+
+# Scan inputs in func
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "func has no setup check from scan_in, which makes the ports asynchronous here; each lane's scan_in reaches only the scan data pins of its first flops, which scan_en = 0 deselects, as the proof of each final netlist with scan_en held at 0 shows, so nothing crosses while the design runs"
+
+# The kit's extra DRC rules took 50 minutes on one lane alone, and the strip holds four lanes and
+# the top region. They are left out here, as a release run leaves them out above 10,000 cells.
+# The lane's own runs check them on its GDS.
+[decks]
+extra_rules = false
