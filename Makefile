@@ -284,6 +284,67 @@ banned: banned-gccd_lane banned-gccd
 equiv-eco: equiv-eco-gccd_lane equiv-eco-gccd
 .PHONY: kit-update eco eco-abstract banned equiv-eco
 
+# Hand-off views
+# For the frozen and the ECO design of each level: GDS, netlist, LEF, Liberty at slow, typical and
+# fast, SPEF at each RC corner and SDC for each mode. The lane's LEF and Liberty are the views
+# that the top was built and signed off with. The extraction rules hold one nominal model, and
+# sign-off takes the slow corner's RC as its capacitance times 1.12 and the fast corner's as times
+# 0.88, so the SPEF of those corners differ from the nominal one in their capacitance unit alone.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SOURCE_frozen := $(BUILD)
+HANDOFF_SOURCE_eco := $(ECO)
+HANDOFF_ENVIRONMENT_eco = $(ECO_ENVIRONMENT)
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+# $(1): frozen or eco, $(2): level
+define handoff_rules
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(HANDOFF_SOURCE_$(1))/$(2)/7_final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(HANDOFF_SOURCE_$(1))/$(2)/7_final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+$(foreach corner,$(LANE_CORNERS),
+$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef: $(HANDOFF_SOURCE_$(1))/$(2)/7_final.spef
+	@mkdir -p $$(@D)
+	@grep -q '^\*C_UNIT 1 PF$$$$' $$< || { echo "$$< has no capacitance unit of 1 PF"; exit 1; }
+	@sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $(SPEF_SCALE_$(corner)) PF/' $$< > $$@
+)
+$(foreach mode,func shift,
+$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc: $(HANDOFF_SOURCE_$(1))/$(2)/7_final.odb scripts/handoff.tcl $(SDC_$(2))
+	$$(call lay_out_in,$(2),$(HANDOFF_SOURCE_$(1))/$(2),scripts/handoff.tcl,,$$(HANDOFF_ENVIRONMENT_$(1)) GCCD_VIEW=$(mode) SIGNOFF_MODE=$(mode) GCCD_HANDOFF=$(HANDOFF)/$(1)/$(2),handoff_$(mode))
+)
+HANDOFF_FILES_$(1)_$(2) := $(foreach name,$(2).gds $(2).v $(2).lef $(foreach corner,$(LANE_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) $(2)_func.sdc $(2)_shift.sdc,$(HANDOFF)/$(1)/$(2)/$(name))
+endef
+
+# The lane's views, as built
+define handoff_lane_views
+$(HANDOFF)/$(1)/gccd_lane/gccd_lane.lef: $(HANDOFF_SOURCE_$(1))/gccd_lane/gccd_lane.lef
+	@mkdir -p $$(@D) && cp $$< $$@
+$(foreach corner,$(LANE_CORNERS),
+$(HANDOFF)/$(1)/gccd_lane/gccd_lane_$(corner).lib: $(HANDOFF_SOURCE_$(1))/gccd_lane/gccd_lane_$(corner).lib
+	@mkdir -p $$(@D) && cp $$< $$@
+)
+endef
+
+# The top's views, one session a corner
+define handoff_top_views
+$(foreach corner,$(LANE_CORNERS),
+$(HANDOFF)/$(1)/gccd/gccd_$(corner).lib: $(HANDOFF_SOURCE_$(1))/gccd/7_final.odb scripts/handoff.tcl $(SDC_gccd)
+	$$(call lay_out_in,gccd,$(HANDOFF_SOURCE_$(1))/gccd,scripts/handoff.tcl,,$$(HANDOFF_ENVIRONMENT_$(1)) GCCD_VIEW=$(corner) GCCD_HANDOFF=$(HANDOFF)/$(1)/gccd,handoff_$(corner))
+)
+$(HANDOFF)/$(1)/gccd/gccd.lef: $(HANDOFF)/$(1)/gccd/gccd_fast.lib $(HANDOFF)/$(1)/gccd/gccd_typ.lib $(HANDOFF)/$(1)/gccd/gccd_slow.lib
+	@test -s $$@ || { echo "the top's hand-off wrote no $$@"; exit 1; }
+endef
+
+$(foreach set,frozen eco,$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(set),$(level)))))
+$(foreach set,frozen eco,$(eval $(call handoff_lane_views,$(set))))
+$(foreach set,frozen eco,$(eval $(call handoff_top_views,$(set))))
+
+handoff: $(foreach set,frozen eco,$(foreach level,$(LEVELS),$(HANDOFF_FILES_$(set)_$(level))))
+	@cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name '*.json' | sort | xargs ls -l | awk '{print $$5, $$9}'
+.PHONY: handoff
+
 # Whole steps
 .PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants signoff ci clean
 help:

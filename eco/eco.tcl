@@ -96,8 +96,8 @@ proc output_slack {inst pin_name} {
 }
 
 # XOR and XNOR decisions, before any edit changes the timing
-# Each becomes a NOR2 (NAND2 for XNOR) whose output joins the AOI21 (OAI21) with both inputs.
-# Where the frozen slack at its output is under this, the two cells are taken at twice the drive.
+# Each becomes a NOR2 (NAND2 for XNOR) whose output joins an AOI21 (OAI21) with both inputs.
+# Where the frozen slack at its output is under this, the faster pair below is taken.
 set xor_slack_limit 0.6
 set xor_plan {}
 set xor_slacks {}
@@ -147,18 +147,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# XOR and XNOR structures
+# XOR and XNOR structures: the XOR output pin, then the cheap pair and the pair at twice the drive,
+# each as first cell, second cell and the second's output pin. The kit has no OAI21 at twice the
+# drive, so a strong XNOR is the NOR2 with an AO21.
 set structures {
-  sg13g2_xor2_1 {X sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_nor2_2 sg13g2_a21oi_2}
-  sg13g2_xnor2_1 {Y sg13g2_nand2_1 sg13g2_o21ai_1 sg13g2_nand2_2 sg13g2_o21ai_2}
+  sg13g2_xor2_1 {X {sg13g2_nor2_1 sg13g2_a21oi_1 Y} {sg13g2_nor2_2 sg13g2_a21oi_2 Y}}
+  sg13g2_xnor2_1 {Y {sg13g2_nand2_1 sg13g2_o21ai_1 Y} {sg13g2_nor2_2 sg13g2_a21o_2 X}}
 }
 foreach entry $xor_plan {
   lassign $entry inst name strong
-  lassign [dict get $structures $name] output first_cell second_cell first_strong second_strong
-  if {$strong} {
-    set first_cell $first_strong
-    set second_cell $second_strong
-  }
+  lassign [dict get $structures $name] output cheap fast
+  lassign [expr {$strong ? $fast : $cheap}] first_cell second_cell second_output
   set inst_name [$inst getName]
   set net_a [[$inst findITerm A] getNet]
   set net_b [[$inst findITerm B] getNet]
@@ -182,7 +181,7 @@ foreach entry $xor_plan {
   [$second findITerm A1] connect $net_a
   [$second findITerm A2] connect $net_b
   [$second findITerm B1] connect $middle_net
-  [$second findITerm Y] connect $net_y
+  [$second findITerm $second_output] connect $net_y
   $first setOrient $orient
   $second setOrient $orient
   $first setLocation $x $y
@@ -265,7 +264,9 @@ if {[check_antennas] > 0} {
 # Sign-off reads the slow corner with the rules' capacitance times 1.12 and the fast corner
 # times 0.88, which the estimates above leave out. On the first ECO lane that left the sign-off's
 # setup slack 0.103 ns against 0.513 ns here. So the routed lane is extracted, each corner reads
-# the parasitics at the sign-off's scale, and one more round of repair follows.
+# the parasitics at the sign-off's scale, and one more round of repair follows. Even so, sign-off
+# read the worst path, a reset-free control path through the column lists, 0.27 ns slower than
+# this extraction does, so setup repair here keeps 0.45 ns in hand.
 proc read_corner_parasitics {} {
   global build_dir platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -288,7 +289,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 0.45 -skip_pin_swap -skip_gate_cloning
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
