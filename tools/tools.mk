@@ -176,6 +176,13 @@ scan-gccd_lane: $(BUILD)/gccd_lane/4_place.v
 scan-gccd: $(BUILD)/gccd/4_place.v $(BUILD)/gccd_lane/4_place.v
 	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd $(addprefix --netlist ,$^)
 
+# The same shift check on the ECO netlists
+.PHONY: scan-eco-gccd_lane scan-eco-gccd
+scan-eco-gccd_lane: $(ECO)/gccd_lane/7_final.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd_lane --netlist $<
+scan-eco-gccd: $(ECO)/gccd/7_final.v $(ECO)/gccd_lane/7_final.v
+	SIMULATOR='$(CHECK_SIMULATOR)' $(PYTHON) tests/scan/run.py gccd $(addprefix --netlist ,$^)
+
 # Flat timing across the levels and the clock tree checks, from the final layouts
 FLAT_TIMING := $(BUILD)/flat_timing
 FLAT_TIMING_CORNERS := slow fast
@@ -236,3 +243,28 @@ clock-tree: scripts/clock_tree.py $(call clock_tree_runs,$(FLAT_TIMING))
 	$(call clock_tree_check,$(FLAT_TIMING))
 clock-tree-eco: scripts/clock_tree.py $(call clock_tree_runs,$(FLAT_TIMING_ECO))
 	$(call clock_tree_check,$(FLAT_TIMING_ECO))
+
+# Setup margins by group and the longest nets of each level's final layout, slow corner, func mode
+# $(1): level, $(2): the folder that holds the level's build folder, $(3): report folder,
+# $(4): more environment. The top times its lanes by the slow lane view in the same folder.
+MARGINS := $(BUILD)/margins
+
+define margins_run
+$(3)/$(1).passed: scripts/margins.tcl $(SDC_$(1)) $(SIGNOFF_PROCS) \
+    $(2)/$(1)/7_final.odb $(if $(filter gccd,$(1)),$(2)/gccd_lane/gccd_lane_slow.lib)
+	@mkdir -p $(3)
+	@rm -f $$@
+	@echo "margins of $(2)/$(1), log in $(3)/$(1).log"
+	@GCCD_DESIGN=$(1) GCCD_SDC=$(SDC_$(1)) GCCD_BUILD=$(2) GCCD_REPORT=$(3)/$(1).txt $(4) \
+	  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) scripts/margins.tcl > $(3)/$(1).log 2>&1 \
+	  || { cat $(3)/$(1).txt 2> /dev/null || tail -n 20 $(3)/$(1).log; exit 1; }
+	@touch $$@
+endef
+$(foreach level,gccd_lane gccd,$(eval $(call margins_run,$(level),$(BUILD),$(MARGINS))))
+$(foreach level,gccd_lane gccd,$(eval $(call margins_run,$(level),$(ECO),$(MARGINS)/eco,$(ECO_ENVIRONMENT))))
+
+.PHONY: margins margins-eco
+margins: $(foreach level,gccd_lane gccd,$(MARGINS)/$(level).passed)
+	@cat $(foreach level,gccd_lane gccd,$(MARGINS)/$(level).txt)
+margins-eco: $(foreach level,gccd_lane gccd,$(MARGINS)/eco/$(level).passed)
+	@cat $(foreach level,gccd_lane gccd,$(MARGINS)/eco/$(level).txt)
