@@ -169,7 +169,7 @@ mutants-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants
 
 signoff-$(1): final-$(1)
-	$(SIGNOFF) run signoff/$(1).toml
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_OPTIONS)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1) equiv-final-$(1)
 .PHONY: early-$(1) check-$(1) design-$(1) coverage-$(1) mutants-$(1) signoff-$(1)
@@ -205,6 +205,9 @@ KIT_INPUTS := $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib $(PL
 ECO_LANE := $(ECO)/gccd_lane
 ECO_LANE_VIEWS := $(ECO_LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(ECO_LANE)/gccd_lane_$(corner).lib)
 LANE_LIBERTY_eco_gccd := $(ECO_LANE)/gccd_lane_slow.lib
+# The ECO's own bound on utilization, as in the lane's ECO sign-off goal
+ECO_UTILIZATION_gccd_lane := 72
+ECO_UTILIZATION_gccd := 72
 
 $(KIT_UPDATE)/kit_update.sig: eco/kit_update.py $(BANNED) $(KIT_INPUTS) FORCE
 	$(call signature,$(filter-out FORCE,$^),)
@@ -242,14 +245,16 @@ eco-$(1): $(ECO)/$(1)/7_final.def $(ECO)/$(1)/7_final.gds
 banned-$(1): $(ECO)/$(1)/7_final.def $(BUILD)/$(1)/7_final.def scripts/check_eco.py
 	$(PYTHON) scripts/check_eco.py --banned $(BANNED) --frozen $(BUILD)/$(1)/7_final.def --eco $(ECO)/$(1)/7_final.def
 
-check-eco-$(1): $(ECO)/$(1)/7_final.def
-	$(PYTHON) scripts/check_floorplan.py $(1) --def $(ECO)/$(1)/7_final.def
+# The floorplan and scan check on the routed ECO layout, with the ECO's own bound on utilization
+check-eco-$(1): $(ECO)/$(1)/7_final.def $(if $(filter gccd,$(1)),$(ECO_LANE)/gccd_lane.lef)
+	$(PYTHON) scripts/check_floorplan.py $(1) --def $(ECO)/$(1)/7_final.def --final-utilization $(ECO_UTILIZATION_$(1)) \
+	  $(if $(filter gccd,$(1)),--lane-lef $(ECO_LANE)/gccd_lane.lef)
 
 equiv-eco-$(1): $(ECO)/$(1)/7_final.v $(LANE_LIBERTY_eco_$(1))
 	$$(call prove,$(1),$(ECO)/$(1)/7_final.v,equiv_final,$(ECO)/$(1)/equiv_final,$(LANE_LIBERTY_eco_$(1)))
 
 signoff-eco-$(1): eco-$(1)
-	$(SIGNOFF) run signoff/$(1)_eco.toml
+	$(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_OPTIONS)
 
 .PHONY: eco-$(1) banned-$(1) check-eco-$(1) equiv-eco-$(1) signoff-eco-$(1)
 endef
@@ -348,7 +353,9 @@ handoff: $(foreach set,frozen eco,$(foreach level,$(LEVELS),$(HANDOFF_FILES_$(se
 # Whole steps
 .PHONY: help model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final coverage mutants signoff ci clean
 help:
-	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final flat-timing clock-tree coverage mutants ci signoff clean"
+	@echo "targets: model unit bench synth floorplan pdn place abstract picture early check equiv equiv-final flat-timing clock-tree coverage mutants ci signoff handoff clean"
+	@echo "kit-update ECO: kit-update eco eco-abstract banned equiv-eco flat-timing-eco clock-tree-eco margins-eco"
+	@echo "records: margins"
 	@echo "per level: synth-LEVEL floorplan-LEVEL ... signoff-LEVEL, with LEVEL one of $(LEVELS)"
 
 unit:
@@ -375,11 +382,23 @@ coverage: $(foreach level,$(LEVELS),coverage-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 
-# The sign-off runs go one after the other, lane first, since the top reads the lane's report.
+# Every level from RTL to GDS, frozen and ECO, then the sign-off runs, lanes first, since each top
+# reads its lane's report, and the frozen and the ECO run of a level side by side. Then the
+# project's own checks on every layout. Each step runs even where an earlier one failed, and the
+# target fails if any did.
+SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-final-gccd_lane equiv-final-gccd \
+                  flat-timing clock-tree banned-gccd_lane banned-gccd check-eco-gccd_lane check-eco-gccd \
+                  scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
+                  margins margins-eco
 signoff:
-	$(MAKE) signoff-gccd_lane
-	$(MAKE) signoff-gccd
-	$(MAKE) flat-timing clock-tree
+	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png
+	@failed=0; \
+	$(MAKE) -j2 signoff-gccd_lane signoff-eco-gccd_lane -k || failed=1; \
+	$(MAKE) -j2 signoff-gccd signoff-eco-gccd -k || failed=1; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step && echo "PASS $$step" || { echo "FAIL $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Continuous integration
 # The flow goes as far as the layout scripts reach, up to detailed routing. Each step runs even
@@ -395,7 +414,10 @@ endif
 CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd equiv-gccd_lane \
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane scan-gccd_lane \
             abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd scan-gccd \
-            equiv-final-gccd flat-timing clock-tree coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
+            equiv-final-gccd flat-timing clock-tree \
+            eco-gccd_lane banned-gccd_lane check-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
+            eco-gccd banned-gccd check-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
+            coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
@@ -412,4 +434,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff $(ECO) $(HANDOFF)

@@ -283,7 +283,7 @@ class Report:
 
 # Checks
 
-def check_utilization(report, settings, layout, macros):
+def check_utilization(report, settings, layout, macros, final_limit=None):
     die = layout["die"]
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
@@ -301,6 +301,9 @@ def check_utilization(report, settings, layout, macros):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     figures = (f"{utilization:.1f}% of the {core_area / 1e6:.3f} mm2 core "
                f"(cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2)")
+    if final_limit is not None:
+        report.result(utilization <= final_limit, "utilization", f"{figures}, at most {final_limit:.0f} after the ECO")
+        return
     if "target_utilization" not in settings:
         report.result(True, "utilization", figures + ", no target at this level")
         return
@@ -605,7 +608,7 @@ def check_scan(report, settings, layout, macros):
                   f"{len(flops)} scan flops" + (f"; {'; '.join(faults[:5])}" if faults else ""))
 
 
-def check_layers(report, settings, layout, vias):
+def check_layers(report, settings, layout, vias, final=False):
     faults = []
     signal_low, signal_high = settings["signal_layers"].split("-")
     for key in ("signal_layers", "clock_layers"):
@@ -632,7 +635,11 @@ def check_layers(report, settings, layout, vias):
         layers = all_vias.get(item[4:], set()) if item.startswith("via:") else {item}
         if layers & BANNED_LAYERS:
             faults.append(f"supply wiring on {', '.join(sorted(layers & BANNED_LAYERS))}")
-    if re.search(r"\bTop(Metal|Via)2\b", layout["text"]):
+    # A routed layout's non-default rule for the clock lists every layer but carries no shape.
+    text = layout["text"]
+    if final:
+        text = re.sub(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", "", text, flags=re.S | re.M)
+    if re.search(r"\bTop(Metal|Via)2\b", text):
         faults.append("TopMetal2 named in the layout")
     report.result(not faults, "routing layers",
                   f"signals on {signal_low} to {signal_high}, no TopMetal2"
@@ -645,7 +652,10 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/DESIGN/4_place.def)")
     parser.add_argument("--settings", help="layout settings (default flow/DESIGN/settings.tcl)")
     parser.add_argument("--lane-lef", help="the lane's abstract, at the top (default build/gccd_lane/gccd_lane.lef)")
+    parser.add_argument("--final-utilization", type=float,
+                        help="a routed ECO layout: utilization at most this, in place of the floorplan's target")
     arguments = parser.parse_args()
+    final = arguments.final_utilization is not None
 
     def_path = Path(arguments.def_path or ROOT / "build" / arguments.design / "4_place.def")
     settings_path = Path(arguments.settings or ROOT / "flow" / arguments.design / "settings.tcl")
@@ -668,17 +678,17 @@ def main():
         layout = read_def(def_path)
         print(f"{arguments.design}: {def_path}, settings {settings_path}")
         if arguments.design == "gccd_lane":
-            check_utilization(report, settings, layout, macros)
+            check_utilization(report, settings, layout, macros, arguments.final_utilization)
             check_keepouts(report, settings, layout, macros)
             check_lane_pins(report, settings, layout, macros)
             check_lane_macros(report, settings, layout, macros)
         else:
-            check_utilization(report, settings, layout, macros)
+            check_utilization(report, settings, layout, macros, arguments.final_utilization)
             check_keepouts(report, settings, layout, macros)
             check_top_pins(report, settings, layout, macros)
             check_top_macros(report, settings, layout, macros)
         check_scan(report, settings, layout, macros)
-        check_layers(report, settings, layout, vias)
+        check_layers(report, settings, layout, vias, final)
     except (CheckError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL {arguments.design}: the check could not run: {error!r}")
         return 1
