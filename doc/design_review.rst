@@ -11,7 +11,7 @@ faults found on the same plan afterwards and fixed in the same way.
 The table keeps each finding with the test or run that covers it. Bench runs
 are named by their testbench and plusargs (the lane bench is
 ``tb/gccd_lane_tb.sv`` and the top bench ``tb/gccd_tb.sv``), and flow runs by
-their names in the runs table. A run marked planned has not been made yet. The
+their names in the runs table or their records in ``runs/``. The
 lane cases named below are generated in ``tests/cases/`` and checked against
 the reference model, and each review case is confirmed there by the model's
 per-pass flips.
@@ -51,8 +51,9 @@ figures of R2 and R11 but none of the fixes.
        the streams stall. The specification derives the sustained rate. At
        D = 1 the lanes set it, about one codeword per 620 cycles
        (4.1 Gbit/s), and the staging SRAMs' 384 cycles are no longer the limit.
-     - top +test=workload, FIGURE codeword_interval. Top +test=drains for the
-       single drain.
+     - top +test=workload, FIGURE codeword_interval (580 cycles in the
+       top's sign-off run, run r05). Top +test=drains for the single
+       drain.
    * - R3
      - C1 miscorrects bit (r, j). R2 applies the column entry, records the
        wrong value, and its own decode flips the bit back, so the next column
@@ -79,8 +80,10 @@ figures of R2 and R11 but none of the fixes.
      - Each level has a full grid with vertical TopMetal1 straps and via
        stacks to the rails. The top joins the lanes' Metal5 strap ends across
        the channels.
-     - sign-off grid and IR runs of both levels on the current outline
-       (planned)
+     - run r05, the sign-off grid and IR checks of both levels on the
+       layouts of commit a3c2e29: grid 7 of 7 items at each level, and a
+       static drop on the worst rail of 0.040% in the lane and 0.34% at the
+       top, each against its 1% share
    * - R6
      - A 4-bit burst along row 40 (columns 10 to 13) defeats R1, and C1
        corrects one bit in each column. A three-entry row list that recorded
@@ -119,8 +122,8 @@ figures of R2 and R11 but none of the fixes.
        62%, not the 1.36 mm2 proposed.
      - minor
      - The outline is sized from the synthesized, scan-swapped netlist: lane
-       1442.40 x 1498.56 um, strip 6931.20 x 1540.14 um. RTL freeze sets the
-       final outline.
+       1442.40 x 1498.56 um, strip 6931.20 x 1540.14 um. RTL freeze kept
+       this outline.
      - runs synth-1 to synth-5 (cell and register counts) and place-3 (62.0%
        at the floorplan, 64.5% placed)
    * - R10
@@ -130,8 +133,13 @@ figures of R2 and R11 but none of the fixes.
      - minor
      - The die is 41.58 um taller than the lanes, with a channel of rows along
        the north edge. The top's clock tree balances the outer lanes.
-     - run place-3 of the top (north channel placed). Flat timing across the
-       hierarchy, lane-to-lane hops and skew between lanes (planned).
+     - run place-3 of the top (the outline with the north channel). Run
+       r05, ``make flat-timing`` and ``make clock-tree`` on the layouts of
+       commit a3c2e29: worst hop between lanes +4.336 ns setup (slow) and
+       +0.288 ns hold (fast), worst path from the top into a lane +0.888 ns
+       (the reset release into lane 3), mean clock arrival of the four lanes
+       within 0.116 ns and neighbouring lanes' port registers within
+       0.128 ns (slow).
    * - R11
      - At D = 1 the three column-pass tails alone take 3 x 32 cycles, so
        "six gaps within 96 cycles" was false there. The slow-corner SRAM read
@@ -140,7 +148,11 @@ figures of R2 and R11 but none of the fixes.
      - The budget is stated per D and must fit 352 + 3,072 / D. The timing
        section uses the recomputed slack.
      - lane +test=workload at D = 1, FIGURE lane_cycles 2,483 against 3,424.
-       Run place-3, slow corner with ideal clocks. Routed timing (planned).
+       Run place-3, slow corner with ideal clocks. Run r05 on the layouts of
+       commit a3c2e29: the lane's worst setup path in flat timing at the
+       slow corner is an SRAM read into its capture register, +0.476 ns
+       (``A_DOUT[26]`` of bank 0 to ``u_banks.capture[26]``), and the
+       lane's sign-off run gave +0.487 ns as its worst setup slack.
    * - S1
      - The top grants lane n a drain while a fill to lane n is in flight.
        Since the lane gives drains priority, it reads its banks for the drain

@@ -1,0 +1,401 @@
+==============================
+Homburg-GCCD integration notes
+==============================
+
+The chip places one hard block, ``gccd``, a strip of 6931.20 x 1540.14 um
+(4.50:1) in IHP SG13G2. It holds four copies of the hardened lane
+``gccd_lane`` (1442.40 x 1498.56 um each) in a row on its south edge, with the
+top region between lanes 1 and 2 and a channel of standard-cell rows along the
+north edge. Lanes 2 and 3 are mirrored so that every lane's near edge faces the
+top region. The chip sees only the pins and supply straps of ``gccd``. The
+lanes, their hops and their supply joins are inside its GDS.
+
+The block is delivered twice: the frozen design, and the kit-update ECO of
+it. The figures of the release run are still to be filled in where this note
+is marked RELEASE.
+
+
+Outline and pins
+================
+
+Both designs have the same outline, pins and SRAM placement, because the ECO
+keeps them. The floorplan scripts place every pin, and ``make check`` holds
+each placed level to these sides. The positions below were read from the final
+DEFs of run r05. |RELEASE: the same positions in the hand-off DEFs|
+
+.. list-table:: Pins of ``gccd`` (6931.20 x 1540.14 um)
+   :header-rows: 1
+
+   * - Edge
+     - Along the edge (um)
+     - Layers
+     - Ports
+   * - south, middle
+     - 3425.28 to 3505.92
+     - Metal2 and Metal4 in turn, 0.96 um apart
+     - det_valid, det_last, det_data[63:0], det_ready, scan_in[17:0] (85 pins)
+   * - north, middle
+     - 3375.36 to 3554.88
+     - Metal2 and Metal4 in turn, 0.96 um apart
+     - dec_valid, dec_last, dec_data[63:0], dec_status[15:0], dec_ready,
+       clk, pclk, rst_n, presetn, scan_en, test_mode, the apb_* ports,
+       scan_out[17:0] (188 pins)
+   * - west, east
+     - none
+     -
+     -
+
+The die's centre line is at x = 3465.60 um, so both pin groups sit over the
+top region (2965.44 to 3965.76 um). Neighbours on one layer stand 1.92 um
+apart.
+
+Inside the strip the lanes stand at x = 40.32, 1523.04, 3965.76 and
+5448.48 um (lanes 0 to 3, the last two mirrored about the vertical axis) and
+y = 3.78 um. Their pins matter only to whoever reads the lane's own views:
+
+.. list-table:: Pins of ``gccd_lane`` (1442.40 x 1498.56 um), unmirrored
+   :header-rows: 1
+
+   * - Edge
+     - Along the edge (um)
+     - Layers
+     - Ports
+   * - east (near, facing the top region)
+     - y 332.22 to 1164.24
+     - Metal3, 2.94 um apart
+     - near_fill_*, near_drain_*, near_ctl_*, near_stat_* (284 pins)
+   * - west (far, facing the outer lane)
+     - y 332.22 to 1164.24, each far pin at the height of its near twin
+     - Metal3, 2.94 um apart
+     - far_fill_*, far_drain_*, far_ctl_*, far_stat_* (284 pins)
+   * - north, middle
+     - x 692.64 to 745.44
+     - Metal2, 4.80 um apart
+     - clk, rst_n, scan_en, test_mode, scan_in[3:0], scan_out[3:0] (12 pins)
+
+
+Power
+=====
+
+The block has one supply, VDD and VSS (1.20 V nominal, 1.08 V at the slow
+corner and 1.32 V at the fast one). The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins
+are on VDD and ``VSS!`` on VSS. Each level has a full grid of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - Metal1
+     - horizontal
+     - 0.44
+     - one rail a row
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 1.80
+     - 30.24, from edge to edge of each lane
+     - ties the TopMetal1 straps together and crosses the SRAMs' Metal4
+       stripes. The top draws the same straps across the edge gaps, the lane
+       channels and the top region, so each net is one piece.
+   * - TopMetal1
+     - vertical
+     - 2.20
+     - 37.80 in the lanes, 75.60 in the top region, and one strap of each
+       net in each edge gap and lane channel
+     - the block's supply pins, full height of the die
+
+Every TopMetal1 strap, the lanes' included, is a pin of ``gccd``. The chip
+feeds them from its own TopMetal2 grid, with horizontal TopMetal2 straps and
+TopVia2 down onto the straps, and it must reach every strap. The static drop
+below was measured with an ideal supply on every TopMetal1 pin shape, so a strap
+left unfed makes that figure optimistic.
+
+TopMetal2 belongs to the chip. The block draws no TopMetal2 and no TopVia2,
+so the chip can route TopMetal2 anywhere over it. The placed layout's check
+(``make check``) fails on either layer, and sign-off holds the signal routing
+to Metal5 and the grid to TopMetal1. Note that the final DEFs name TopMetal2 in
+the clock tree's non-default rule, which no wire uses.
+
+The 2% static IR limit per rail is shared between the levels, since their
+drops add, and each level's limits give it 1%. The chip's own drop down to
+the TopMetal1 pins is outside these shares.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Frozen
+     - ECO
+   * - ``gccd_lane``
+     - 1% (10.8 mV at 1.08 V)
+     - |RELEASE: lane drop, frozen|
+     - |RELEASE: lane drop, ECO|
+   * - ``gccd``
+     - 1% (10.8 mV at 1.08 V)
+     - |RELEASE: top drop, frozen|
+     - |RELEASE: top drop, ECO|
+
+The top's drop counts the lanes' power only as their views give it. At the
+top bench's workload the block draws
+|RELEASE: power at 6.45 ns, lanes included, frozen and ECO|.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup / hold uncertainty
+   * - core
+     - clk
+     - 6.45 ns (155 MHz)
+     - 40 ns (25 MHz)
+     - 0.2 / 0.05 ns
+   * - APB
+     - pclk
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.6 / 0.05 ns
+
+clk and pclk are asynchronous. Every signal between them crosses inside the
+block through a two-flop synchronizer or a handshake qualified by one, so the
+chip needs no timing relation between the two. In shift mode both clocks run
+at 25 MHz and every clock gate is held open through its test enable.
+
+The port budgets below count from the mean clock arrival at the top's own
+registers. The constraints refer each budget to the register whose arrival is
+nearest that mean, so the chip should treat clk and pclk of ``gccd`` as sinks
+with that insertion delay when it balances its own tree. For example, a
+detector register in the chip that is clocked at the same moment as the
+block's mean register may take 2.6 ns from its clock edge to the det_* pins.
+
+.. list-table:: Mean clock arrival at the top's own registers (from ``make clock-tree``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Frozen (ns)
+     - ECO (ns)
+   * - clk
+     - slow
+     - |RELEASE: clk mean arrival, slow, frozen|
+     - |RELEASE: clk mean arrival, slow, ECO|
+   * - clk
+     - fast
+     - |RELEASE: clk mean arrival, fast, frozen|
+     - |RELEASE: clk mean arrival, fast, ECO|
+   * - pclk
+     - slow
+     - |RELEASE: pclk mean arrival, slow, frozen|
+     - |RELEASE: pclk mean arrival, slow, ECO|
+   * - pclk
+     - fast
+     - |RELEASE: pclk mean arrival, fast, frozen|
+     - |RELEASE: pclk mean arrival, fast, ECO|
+
+
+Port budgets
+============
+
+The budgets are the outside share of the cycle at every port of an
+interface, ready signals included. Every input is driven by ``sg13g2_buf_4``
+and every output sees 10 fF. The same budgets hold in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min / max (ns)
+     - Output delay, min / max (ns)
+   * - det_valid, det_data, det_last
+     - clk
+     - 0.0 / 2.6
+     -
+   * - det_ready
+     - clk
+     -
+     - 0.0 / 2.6
+   * - dec_valid, dec_data, dec_last, dec_status
+     - clk
+     -
+     - 0.0 / 2.9
+   * - dec_ready
+     - clk
+     - 0.0 / 2.9
+     -
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - pclk
+     - 0.0 / 9.0
+     -
+   * - apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     -
+     - 0.0 / 9.0
+   * - scan_in[16:0], scan_en, test_mode
+     - clk
+     - 0.0 / 10.0
+     -
+   * - scan_out[16:0]
+     - clk
+     -
+     - 0.0 / 10.0
+   * - scan_in[17]
+     - pclk
+     - 0.0 / 10.0
+     -
+   * - scan_out[17]
+     - pclk
+     -
+     - 0.0 / 10.0
+
+In func mode the setup check from scan_in is left out, since scan_en at 0
+deselects every scan input, and hold stays timed. rst_n and presetn have no budget. The block bounds each one
+inside to a period of its own clock, so the chip need only hold each reset for
+its minimum length (see Resets).
+
+Inside the strip every ``near_*`` and ``far_*`` pin of a lane, and the lane's
+rst_n input, has 3.0 ns outside, which leaves each side of a hop between lanes
+its share of the 6.45 ns cycle. These budgets belong to the lane's own views.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - rst_n, active low
+     - clk (lanes, staging, reorder, stream ports)
+     - 80 ns in func, 160 ns in shift
+   * - presetn, active low
+     - pclk (APB registers)
+     - 80 ns in func, 160 ns in shift
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The minimum length is four cycles of the
+slower of the two clocks, because the other domain sees the reset through a
+synchronizer too. Either reset may be asserted alone. What each one does at
+the ports is given in *Homburg-GCCD interface*, section Resets. With test_mode
+at 1 the synchronizers pass both resets straight through.
+
+
+Scan and test_mode
+==================
+
+The block has 18 scan chains. scan_en and test_mode are both 1 in shift and
+both 0 in func, where the chip must hold them low. scan_out carries the
+chains only while scan_en is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ports
+     - Flops
+     - Clock
+     - Flops on each chain
+   * - scan_in[4n+3:4n], scan_out[4n+3:4n]
+     - lane n
+     - clk
+     - |RELEASE: lane chain lengths|
+   * - scan_in[16], scan_out[16]
+     - the top's clk flops
+     - clk
+     - |RELEASE: top clk chain length|
+   * - scan_in[17], scan_out[17]
+     - the top's pclk flops
+     - pclk
+     - |RELEASE: top pclk chain length|
+
+The clock gates take scan_en as their test enable. test_mode bypasses the reset
+synchronizers at the top and has no load inside a lane.
+
+
+Hand-off views and their sign-off runs
+======================================
+
+``make handoff`` writes the views of each design and level to
+``build/handoff/DESIGN/LEVEL/``, with DESIGN ``frozen`` or ``eco`` and LEVEL
+``gccd_lane`` or ``gccd``. Each folder holds the GDS, the LEF, Liberty at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+the Verilog netlist, SPEF at each RC corner and one SDC for each mode (func and
+shift). The chip needs the ``gccd`` views. The lane's views come along because
+the top's netlist instantiates ``gccd_lane``.
+
+The ECO design is the frozen one after the late kit update. Every instance of
+a banned cell (the delay-gate cells, the single-drive XOR2, XNOR2 and 2:1 mux,
+and the largest buffer) is swapped for an allowed one, and its timing,
+Liberty views and SPEF carry the 12% higher wire capacitance of Metal1 to
+Metal5. Its views therefore belong with the updated kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Sign-off configuration
+     - Layouts
+     - Verdict
+   * - ``frozen/gccd_lane``
+     - ``signoff/gccd_lane.toml``
+     - |RELEASE: commit of the frozen layouts|
+     - |RELEASE: lane verdict, frozen|
+   * - ``frozen/gccd``
+     - ``signoff/gccd.toml``
+     - |RELEASE: commit of the frozen layouts|
+     - |RELEASE: top verdict, frozen|
+   * - ``eco/gccd_lane``
+     - ``signoff/gccd_lane_eco.toml``
+     - |RELEASE: commit of the ECO layouts|
+     - |RELEASE: lane verdict, ECO|
+   * - ``eco/gccd``
+     - ``signoff/gccd_eco.toml``
+     - |RELEASE: commit of the ECO layouts|
+     - |RELEASE: top verdict, ECO|
+
+.. list-table:: Timing of the hand-off views
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - setup slack, func, slow (ns)
+     - |RELEASE: frozen setup slack, lane and top|
+     - |RELEASE: ECO setup slack, lane and top|
+   * - hold slack, fast (ns)
+     - |RELEASE: frozen hold slack, lane and top|
+     - |RELEASE: ECO hold slack, lane and top|
+   * - setup slack, shift, slow (ns)
+     - |RELEASE: frozen shift slack, lane and top|
+     - |RELEASE: ECO shift slack, lane and top|
+   * - flat timing across the strip, func, setup slow / hold fast (ns)
+     - |RELEASE: frozen flat timing|
+     - |RELEASE: ECO flat timing|
+
+The LEF and Liberty of ``gccd`` are abstracts written from its signed-off
+database. Sign-off checks the lane's abstracts as macros of the top, but no run
+checks the top's own abstracts against its layout.
+
+
+Left to the chip
+================
+
+* Metal density. The block carries no fill, and neither level's DRC checked
+  density.
+* Antennas on the nets that reach the block's pins. The sign-off command's
+  antenna check does not see nets that cross a hardened block's edge.
+* The kit's extra DRC rules at the top level. The top's sign-off
+  configuration runs the kit's main rules and leaves the extra rules to the
+  lane's own runs. |RELEASE: DRC rule sets of the four release runs|
