@@ -179,6 +179,12 @@ foreach lane $lanes {
       set key [expr {$others eq {} ? "top -> $lane" : "[lindex $others 0] -> $lane $bus"}]
     } else {
       if {$others ne {}} continue
+      # The far outputs of an end lane reach nothing.
+      set loads [lmap other [get_pins -of_objects $net] {
+        if {[block_of [get_full_name $other]] eq $lane} continue
+        set other
+      }]
+      if {$loads eq {} && [get_ports -quiet -of_objects $net] eq {}} continue
       set key "$lane -> top"
     }
     dict lappend sections $key $pin
@@ -204,10 +210,24 @@ foreach section $section_names {
     set path_end [worst_path $side {*}$through]
     if {$path_end eq {}} {
       # A section whose paths the constraints leave untimed is shown as false, because the
-      # constraint file gives the reason for each false path. A section with no path fails.
+      # constraint file gives the reason for each false path. A section whose every pin the
+      # mode's case analysis holds constant, such as a far lane's gated scan outputs in func
+      # mode, is shown as constant. Any other section with no path fails.
       if {[worst_path $side -unconstrained {*}$through] eq {}} {
-        fail "$section has no $check path"
-        lappend results none {}
+        set held [expr {$section ne "all"}]
+        foreach pin [dict get $sections $section] {
+          foreach driver [sta::net_driver_pins [get_nets -of_objects $pin]] {
+            if {[sta::pin_sim_logic_value $driver] ni {0 1}} {
+              set held 0
+            }
+          }
+        }
+        if {$held} {
+          lappend results constant "every pin held constant in this mode"
+        } else {
+          fail "$section has no $check path"
+          lappend results none {}
+        }
       } else {
         lappend results false "no $check path timed"
       }
