@@ -40,6 +40,13 @@ close $view_file
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
+# The top times both modes on this one view, with its own case analysis and scan exceptions. So
+# the view leaves the test controls free and takes back the functional setup exception on scan_in,
+# or it would lose the arcs that shift mode times: clk to scan_out through the gate that scan_en
+# closes, and the setup check of scan_in.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+
 if {$stage in {6_route 7_final}} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -158,10 +158,13 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
       set previous $flop
     }
 
-    set output_bterm [$block findBTerm $output_port]
-    set old_net [$output_bterm getNet]
-    $output_bterm disconnect
-    $output_bterm connect $net
+    set gate [$block findInst scan_gate_[string map {[ _ ] {}} $output_port]]
+    if {$gate eq "NULL"} {
+      error "no gate ahead of scan output $output_port"
+    }
+    set gate_input [$gate findITerm A]
+    set old_net [$gate_input getNet]
+    connect_net $gate_input $net
     if {$old_net ne "NULL"} {
       set drivers {}
       foreach iterm [$old_net getITerms] {
@@ -180,4 +183,21 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
 
 if {[dict size $flops_by_clock] > 0} {
   error "scan flops on clocks without a chain: [dict keys $flops_by_clock]"
+}
+
+# Scan output gates at their pins
+# Global placement left each gate somewhere along its net, and the chains reach theirs only
+# now, so every gate moves to its pin and the legalizer finds it a place there.
+set core [$block getCoreArea]
+foreach port_name [port_bits scan_out] {
+  set gate [$block findInst scan_gate_[string map {[ _ ] {}} $port_name]]
+  if {$gate eq "NULL"} {
+    error "no gate ahead of scan output $port_name"
+  }
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set master [$gate getMaster]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }

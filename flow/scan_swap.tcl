@@ -52,3 +52,28 @@ if {$plain ne {}} {
   error "flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
 puts "scan swap: $swapped flops"
+
+# Scan output gates
+# Every scan output leaves through an AND with the scan enable, so that with scan_en at 0 the
+# port stays low and the functional mode has no path to it. The gates go in here, ahead of
+# global placement, because the lanes drive the top's scan outputs from the start, and the
+# timing-driven placement would otherwise weigh those paths as failing by most of a period.
+# The stitching connects each chain to its gate and moves the gate to its pin.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+foreach port_name [port_bits scan_out] {
+  set net [[$block findBTerm $port_name] getNet]
+  if {$net eq "NULL"} {
+    error "scan output $port_name is not connected"
+  }
+  set name [string map {[ _ ] {}} $port_name]
+  set gate_net [odb::dbNet_create $block scan_gate_net_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  set gate [odb::dbInst_create $block $gate_master scan_gate_$name]
+  [$gate findITerm A] connect $gate_net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm X] connect $net
+}
+puts "scan swap: [llength [port_bits scan_out]] scan outputs gated"

@@ -539,6 +539,15 @@ def check_scan(report, settings, layout, macros):
                 return None
         return None
 
+    def gated(net):
+        """The net that the AND closed by the scan enable takes ahead of a scan output, or None."""
+        found = source(net) if net else None
+        if found is None or found[0] == "PIN" or not fnmatch.fnmatchcase(components[found[0]]["master"], "sg13g2_and2_*"):
+            return None
+        if source(pin_net.get((found[0], "B"), "")) != ("PIN", enable):
+            return None
+        return pin_net.get((found[0], "A"))
+
     flops = sorted(name for name, component in components.items() if component["master"] in scan_masters)
     leftovers = sorted(name for name, component in components.items() if component["master"] in plain_masters)
     faults = []
@@ -577,6 +586,7 @@ def check_scan(report, settings, layout, macros):
                 faults.append(f"{last} on the {clock} chain is clocked from {clock_source}")
             position = (last, "Q")
         output_net = pin_net.get(("PIN", output_port))
+        output_net = gated(output_net) or output_net
         ending = source(output_net) if output_net else None
         if count == 0 or ending != (last, "Q"):
             faults.append(f"chain {input_port} to {output_port} is broken after {count} flops")
@@ -600,6 +610,9 @@ def check_scan(report, settings, layout, macros):
     if own_inputs != {chain[0] for chain in chains}:
         faults.append(f"chains start at {sorted(chain[0] for chain in chains)}, "
                       f"the level's own scan inputs are {sorted(own_inputs)}")
+    ungated = [name for name in port_bits(pins, "scan_out") if gated(pin_net.get(("PIN", name))) is None]
+    if ungated:
+        faults.append(f"{len(ungated)} scan outputs not gated by {enable}, such as {ungated[0]}")
     missing = [name for name in flops if name not in on_chain]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")

@@ -95,6 +95,7 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
                                   scan_out[16]}]
 set_input_delay {*}$core -max 10.0 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
+# Every scan_out leaves through a gate that scan_en closes, so func mode has no path to it to time.
 set_output_delay {*}$core -max 10.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$apb -max 10.0 [get_ports {scan_in[17]}]
@@ -102,10 +103,10 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[17]}]
 set_output_delay {*}$apb -max 10.0 [get_ports {scan_out[17]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[17]}]
 if {$mode eq "func"} {
-    # scan_in reaches only the scan data pins of the first flops, which scan_en = 0 deselects in this mode.
-    # The tester's 10 ns does not fit the core period, and shift mode times these paths at 40 ns.
+    # scan_in reaches only the scan data pins of the first flops, which scan_en at 0 deselects, and the tester's
+    # 10 ns does not fit the core period. So setup is timed in shift mode alone, at 40 ns, and hold stays timed.
+    # make equiv-final-gccd proves that no scan_in value reaches an output, an SRAM or a lane pin other than
+    # scan_in in this mode, and make equiv-final-gccd_lane proves the same inside the lanes. Each holds scan_en
+    # at 0 and finds its level's final netlist equal to the RTL, which reads no scan_in.
     set_false_path -setup -from [get_ports {scan_in[*]}]
-    # scan_out shows the last flop of each chain, which nothing outside reads while scan_en is 0.
-    # Shift mode times it, and hold stays timed here.
-    set_false_path -setup -to [get_ports {scan_out[*]}]
 }

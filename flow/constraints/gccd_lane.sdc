@@ -55,13 +55,13 @@ set_output_delay {*}$outside -min 0.0 $hop_outputs
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max 10.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
+# scan_out leaves through a gate that scan_en closes, so func mode has no path to it to time.
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 if {$mode eq "func"} {
-    # scan_in reaches only the scan data pins of the first flops, which scan_en = 0 deselects in this mode.
-    # The tester's 10 ns does not fit the core period, and shift mode times these paths at 40 ns.
+    # scan_in reaches only the scan data pins of the first flops, which scan_en at 0 deselects, and the tester's
+    # 10 ns does not fit the core period. So setup is timed in shift mode alone, at 40 ns, and hold stays timed.
+    # make equiv-final-gccd_lane proves that no scan_in value reaches an output or an SRAM in this mode,
+    # because it holds scan_en at 0 and finds the final netlist equal to the RTL, which reads no scan_in.
     set_false_path -setup -from [get_ports {scan_in[*]}]
-    # scan_out shows the last flop of each chain, which nothing outside reads while scan_en is 0.
-    # Shift mode times it, and hold stays timed here.
-    set_false_path -setup -to [get_ports {scan_out[*]}]
 }

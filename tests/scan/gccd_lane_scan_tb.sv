@@ -2,6 +2,7 @@
 module gccd_lane_scan_tb;
 
   logic         clk;
+  logic         scan_en;
   logic [3:0]   scan_in;
   logic [3:0]   scan_out;
   logic         far_fill_valid;
@@ -21,6 +22,7 @@ module gccd_lane_scan_tb;
     .CHAINS(4)
   ) u_shift (
     .shift_clk(clk),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
@@ -29,7 +31,7 @@ module gccd_lane_scan_tb;
   gccd_lane u_dut (
     .clk              (clk),
     .rst_n            (1'b1),
-    .scan_en          (1'b1),
+    .scan_en          (scan_en),
     .test_mode        (1'b1),
     .scan_in          (scan_in),
     .scan_out         (scan_out),

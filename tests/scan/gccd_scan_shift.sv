@@ -1,8 +1,9 @@
-// Shift clock, patterns and chain lengths for the scan benches
+// Shift clock, patterns, chain lengths and output gates for the scan benches
 module gccd_scan_shift #(
   parameter int CHAINS = 4
 ) (
   output logic              shift_clk,
+  output logic              scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -11,6 +12,7 @@ module gccd_scan_shift #(
   localparam int MARKER_BITS = 32;
   localparam int PATTERN_BITS = 64;
   localparam int SLACK_CYCLES = 64;
+  localparam int GATE_CYCLES = 4;
 
   initial shift_clk = 1'b0;
   always #(SHIFT_PERIOD / 2) shift_clk = !shift_clk;
@@ -31,12 +33,15 @@ module gccd_scan_shift #(
   int length [CHAINS];
   int checked [CHAINS];
   int wrong [CHAINS];
+  int closed_ones [CHAINS];
+  int open_reads [CHAINS];
   string fault [CHAINS];
   int scan_flops;
   int limit;
   int total;
   int failed;
   bit done;
+  logic [CHAINS-1:0] ones;
 
   initial begin
     if (!$value$plusargs("scan_flops=%d", scan_flops) || scan_flops < CHAINS) begin
@@ -49,7 +54,10 @@ module gccd_scan_shift #(
       checked[chain] = 0;
       wrong[chain] = 0;
       fault[chain] = "";
+      closed_ones[chain] = 0;
+      open_reads[chain] = 0;
     end
+    scan_en = 1'b1;
     scan_in = '0;
     repeat (2) @(posedge shift_clk);
 
@@ -86,6 +94,25 @@ module gccd_scan_shift #(
       end
     end
 
+    // Output gates
+    // Between two edges scan_en drops for a moment, and every scan_out must then read 0, also
+    // where its last flop holds a 1 of the pattern. scan_en is back at 1 before the next edge.
+    for (int cycle = 0; cycle < GATE_CYCLES; cycle++) begin
+      @(negedge shift_clk);
+      #1ns;
+      ones = scan_out;
+      scan_en = 1'b0;
+      #1ns;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (scan_out[chain] !== 1'b0) begin
+          open_reads[chain]++;
+        end else if (ones[chain] === 1'b1) begin
+          closed_ones[chain]++;
+        end
+      end
+      scan_en = 1'b1;
+    end
+
     // Lengths
     total = 0;
     failed = 0;
@@ -100,8 +127,12 @@ module gccd_scan_shift #(
         $display("SCAN chain %0d broken: length %0d, %0d of %0d pattern bits wrong",
                  chain, length[chain], wrong[chain] + PATTERN_BITS - checked[chain], PATTERN_BITS);
         failed++;
+      end else if (open_reads[chain] > 0 || closed_ones[chain] == 0) begin
+        $display("SCAN chain %0d length %0d, but its gate failed: %0d of %0d reads with scan_en at 0 not 0, %0d ones held low",
+                 chain, length[chain], open_reads[chain], GATE_CYCLES, closed_ones[chain]);
+        failed++;
       end else begin
-        $display("SCAN chain %0d length %0d", chain, length[chain]);
+        $display("SCAN chain %0d length %0d, held low with scan_en at 0", chain, length[chain]);
         total += length[chain];
       end
     end

@@ -4,6 +4,7 @@ module gccd_scan_tb;
   localparam int CHAINS = 18;
 
   logic              clk;
+  logic              scan_en;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   logic              det_ready;
@@ -19,6 +20,7 @@ module gccd_scan_tb;
     .CHAINS(CHAINS)
   ) u_shift (
     .shift_clk(clk),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
@@ -46,7 +48,7 @@ module gccd_scan_tb;
     .apb_prdata (apb_prdata),
     .apb_pready (apb_pready),
     .apb_pslverr(apb_pslverr),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .test_mode  (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
