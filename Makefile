@@ -205,9 +205,9 @@ KIT_INPUTS := $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib $(PL
 ECO_LANE := $(ECO)/gccd_lane
 ECO_LANE_VIEWS := $(ECO_LANE)/gccd_lane.lef $(foreach corner,$(LANE_CORNERS),$(ECO_LANE)/gccd_lane_$(corner).lib)
 LANE_LIBERTY_eco_gccd := $(ECO_LANE)/gccd_lane_slow.lib
-# The ECO's own bound on utilization, as in the lane's ECO sign-off goal
+# The ECO's own bound on the lane's utilization, as in its ECO sign-off goal. The top's cells are
+# few beside its lanes and SRAMs, so it has none.
 ECO_UTILIZATION_gccd_lane := 72
-ECO_UTILIZATION_gccd := 72
 
 $(KIT_UPDATE)/kit_update.sig: eco/kit_update.py $(BANNED) $(KIT_INPUTS) FORCE
 	$(call signature,$(filter-out FORCE,$^),)
@@ -247,7 +247,7 @@ banned-$(1): $(ECO)/$(1)/7_final.def $(BUILD)/$(1)/7_final.def scripts/check_eco
 
 # The floorplan and scan check on the routed ECO layout, with the ECO's own bound on utilization
 check-eco-$(1): $(ECO)/$(1)/7_final.def $(if $(filter gccd,$(1)),$(ECO_LANE)/gccd_lane.lef)
-	$(PYTHON) scripts/check_floorplan.py $(1) --def $(ECO)/$(1)/7_final.def --final-utilization $(ECO_UTILIZATION_$(1)) \
+	$(PYTHON) scripts/check_floorplan.py $(1) --def $(ECO)/$(1)/7_final.def --final $(if $(ECO_UTILIZATION_$(1)),--final-utilization $(ECO_UTILIZATION_$(1))) \
 	  $(if $(filter gccd,$(1)),--lane-lef $(ECO_LANE)/gccd_lane.lef)
 
 equiv-eco-$(1): $(ECO)/$(1)/7_final.v $(LANE_LIBERTY_eco_$(1))

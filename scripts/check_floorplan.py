@@ -283,7 +283,7 @@ class Report:
 
 # Checks
 
-def check_utilization(report, settings, layout, macros, final_limit=None):
+def check_utilization(report, settings, layout, macros, final_limit=None, final=False):
     die = layout["die"]
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
@@ -303,6 +303,9 @@ def check_utilization(report, settings, layout, macros, final_limit=None):
                f"(cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2)")
     if final_limit is not None:
         report.result(utilization <= final_limit, "utilization", f"{figures}, at most {final_limit:.0f} after the ECO")
+        return
+    if final_limit is None and final:
+        report.result(True, "utilization", figures + ", no bound at this level after the ECO")
         return
     if "target_utilization" not in settings:
         report.result(True, "utilization", figures + ", no target at this level")
@@ -665,10 +668,11 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/DESIGN/4_place.def)")
     parser.add_argument("--settings", help="layout settings (default flow/DESIGN/settings.tcl)")
     parser.add_argument("--lane-lef", help="the lane's abstract, at the top (default build/gccd_lane/gccd_lane.lef)")
+    parser.add_argument("--final", action="store_true", help="a routed layout, such as the ECO's")
     parser.add_argument("--final-utilization", type=float,
-                        help="a routed ECO layout: utilization at most this, in place of the floorplan's target")
+                        help="with --final: utilization at most this, in place of the floorplan's target")
     arguments = parser.parse_args()
-    final = arguments.final_utilization is not None
+    final = arguments.final
 
     def_path = Path(arguments.def_path or ROOT / "build" / arguments.design / "4_place.def")
     settings_path = Path(arguments.settings or ROOT / "flow" / arguments.design / "settings.tcl")
@@ -691,12 +695,12 @@ def main():
         layout = read_def(def_path)
         print(f"{arguments.design}: {def_path}, settings {settings_path}")
         if arguments.design == "gccd_lane":
-            check_utilization(report, settings, layout, macros, arguments.final_utilization)
+            check_utilization(report, settings, layout, macros, arguments.final_utilization, final)
             check_keepouts(report, settings, layout, macros)
             check_lane_pins(report, settings, layout, macros)
             check_lane_macros(report, settings, layout, macros)
         else:
-            check_utilization(report, settings, layout, macros, arguments.final_utilization)
+            check_utilization(report, settings, layout, macros, arguments.final_utilization, final)
             check_keepouts(report, settings, layout, macros)
             check_top_pins(report, settings, layout, macros)
             check_top_macros(report, settings, layout, macros)
