@@ -297,8 +297,10 @@ Scan and test_mode
 ==================
 
 The block has 18 scan chains. scan_en and test_mode are both 1 in shift and
-both 0 in func, where the chip must hold them low. scan_out carries the
-chains only while scan_en is 1.
+both 0 in func, where the chip must hold them low. Each scan_out leaves
+through an AND with scan_en, placed at its pin, so it carries its chain only
+while scan_en is 1 and reads 0 otherwise. After a capture, the first bit of
+each chain therefore appears once scan_en is 1 again.
 
 .. list-table::
    :header-rows: 1

@@ -156,8 +156,8 @@ Top ports
      - 18
      - clk
      -
-     - chain outputs, same order, 0 in the RTL until stitching. Defined
-       only while scan_en is 1; in func they show the chains' last flops
+     - chain outputs, same order, 0 in the RTL until stitching. Each leaves
+       through an AND with scan_en, so it reads 0 while scan_en is 0
        and must not be used.
 
 "In reset" is the value while the port's domain is in reset, including the two
@@ -449,7 +449,8 @@ Lane ports
      - out
      - 4
      -
-     - lane scan chains, 0 in the RTL until stitching
+     - lane scan chains, 0 in the RTL until stitching, and 0 while scan_en
+       is 0 (each leaves through an AND with scan_en)
    * - near_fill_valid
      - in
      - 1
