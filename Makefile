@@ -361,6 +361,11 @@ help:
 unit:
 	$(call simulate_units)
 
+# Proofs that the sign-off's surviving mutants change nothing at the ports (open tools, outside CI)
+prove-mutants:
+	$(PYTHON) tb/formal/prove_mutants.py
+.PHONY: prove-mutants
+
 model:
 	@rm -rf $(BUILD)/model_check && mkdir -p $(BUILD)/model_check/tests/cases
 	@cp -r model $(BUILD)/model_check/model

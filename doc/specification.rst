@@ -592,9 +592,33 @@ At D = 1 the lanes are slower than that. A lane holds a codeword for at most
 waits for its drain. The lanes therefore set the sustained rate, about
 16,384 x 155 MHz / 620 = 4.1 Gbit/s of codeword bits, or 3.6 Gbit/s of
 information bits. Both staging slots then stay full, and det_ready is low
-until a lane takes the oldest staged codeword. The top bench's workload run
-measures the interval between codewords at the output and prints it as
-``FIGURE codeword_interval``.
+until a lane takes the oldest staged codeword.
+
+The bound that verification holds the block to comes from the lane's
+requirement, not from the schedule. A lane may take 352 + 3,072 / D cycles for
+a codeword (3,424 at D = 1), and the four lanes share the codewords, so the
+sustained interval between codewords at the output must not exceed
+3,424 / 4 = 856 cycles. Where four lanes would be faster than the top (at
+D = 4, 1,120 / 4 = 280 cycles), the top's 384 cycles are the bound instead,
+with 5% added for the fill and drain bursts that its two sides share.
+
+Every lane must take its share. Dispatch gives each staged codeword to a free
+lane, and a lane is not free while it decodes, so after an idle period the
+first four codewords go one to each lane. Both staging slots can then fill
+only with the sixth codeword. Until its last beat, a steady detector stream
+sees det_ready low only around fill bursts, for at most 132 cycles each time.
+A lane that never takes a fill leaves a staged codeword waiting for a whole
+decode, so det_ready stays low for hundreds of cycles before the sixth
+codeword, and the interval grows. In trials of the workload run on copies of
+the RTL whose dispatch skips lane 3, or lanes 2 and 3, det_ready stayed low
+for 1,240 and 1,624 cycles before the sixth codeword, and the interval was
+930 and 1,058 cycles.
+
+The top bench's workload run measures the interval between the last beats of
+its codewords at the output, from the third codeword on, and prints it as
+``FIGURE codeword_interval``. It fails when the interval exceeds the bound
+above, or when det_ready stays low for more than 132 cycles before the sixth
+codeword has arrived. On the frozen RTL the run measured 580 cycles.
 
 Registers
 ---------
@@ -680,6 +704,12 @@ after a first global placement. In run place-3 the lane chains held 3,278 to
 shift of a lane chain of about 3,300 flops at 25 MHz takes about 132 us. The
 RTL declares the scan ports and ties the outputs to 0 until stitching.
 
+Each scan output leaves through an AND gate with scan_en (sg13g2_and2_1, placed
+at its pin), so scan_out reads 0 while scan_en is 0 and func mode has no path
+to it. After a capture the first bit of each chain therefore appears once
+scan_en is 1 again. The scan shift check (``make scan-LEVEL``) requires every
+scan_out at 0 while scan_en is 0.
+
 
 Timing budgets
 ==============
@@ -721,8 +751,8 @@ registers were clocked at most 0.128 ns apart (run r05).
 Exceptions
 ----------
 
-Each exception is inside one clock, so each rests on a proof or on the
-interface rules.
+Each exception rests on a proof. The scan outputs need none, since scan_en
+closes their gates in func mode.
 
 .. list-table::
    :header-rows: 1
@@ -734,14 +764,8 @@ interface rules.
      - func
      - The RTL reads no ``scan_in`` bit, and the final netlist of each level
        is proved equal to its RTL with ``scan_en`` held at 0
-       (``make equiv-final``), so no value on ``scan_in`` reaches a register
-       or an output in this mode.
-   * - setup to ``scan_out[*]``
-     - func
-     - ``scan_out`` is defined only while ``scan_en`` is 1 (interface, scan
-       ports table), and shift mode times these paths at 40 ns. No proof inside the
-       design can cover the tester's side, so this one stands on the
-       interface rule alone. Hold stays timed.
+       (``make equiv-final``), so no value on ``scan_in`` reaches an output
+       or a macro pin in this mode. Hold stays timed.
    * - max delay, no hold, between clk and pclk
      - both
      - Every crossing goes through a two-flop synchronizer or a handshake
@@ -952,8 +976,10 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - fills, grants, drains and status of the outer lanes through this one
    * - top
      - workload
-     - 12 codewords at the sustained rate. Prints
-       ``FIGURE codeword_interval`` and gives the activity for power.
+     - 8 codewords of top_stream at the sustained rate. Prints
+       ``FIGURE codeword_interval`` and fails above the bound of section
+       Sustained rate, or when det_ready stalls beyond a fill burst before
+       the sixth codeword has arrived. Gives the activity for power.
    * - top
      - backpressure
      - dec_ready low for long stretches while the block is full
@@ -984,8 +1010,9 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - 16 codewords whose errors are aimed at one outer decode each (two or
        three rows fixed at R2 or columns at C2, level-3 lines with one or two
        errors in the S5 vector, and blocks that give columns two list
-       entries), taken by the lanes in turn. Seeds 7 and 8 give every lane
-       every kind.
+       entries), taken by the lanes in turn. The error lines step by 37 from a
+       random start, so that the outer errors move over every line index.
+       Seeds 13 and 14 give every lane every kind.
    * - top
      - test_mode
      - resets with test_mode high, where the synchronizers are bypassed, so
@@ -1057,3 +1084,94 @@ first, at every pass boundary from R1 to the drain. The model's self-test
 (``python3 model/test_model.py``) compares the decoders with brute-force
 searches, checks the encoder against every condition, and decodes every vector
 file again.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic at each level, and it gives up its own proof of a mutant
+after about a minute. A survivor that no port can show therefore stays a
+survivor there. The table below gives, for each survivor of the frozen RTL,
+the bench run that now catches it, the proof that it changes nothing at the
+ports, or why neither exists yet.
+
+The proofs are run by ``python3 tb/formal/prove_mutants.py``, which builds
+each mutant as a changed copy of its module in the build folder. A miter holds
+the copy beside the unchanged module, started from zeros with both in reset,
+and the proof shows that its output never rises. Where the two copies part
+inside and meet again at the ports, the mutant's register is built as a shadow
+into one copy and checked, by k-induction or PDR, at every place where it is
+used. A proof at the ports of the module that holds the mutant holds for the
+lane and the top. Two of the proofs leave out an output that the lane reads
+only under a condition, as the table says. The script also runs three checks
+that must find a difference (the shadows of lane 90 and top 100 with a real
+fault, and top 20 at its module's own ports), so that each kind of proof is
+seen to fail. On the frozen RTL it printed ``7 passed, 0 failed`` in 10
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Covered by
+   * - lane 18
+     - bit 2 of entry 89 of the third locator's index table inverted
+     - proof. Entry 89 is alpha^241, outside the shortened line, so the
+       locator already fails the decode and the mutant changes only an index
+       at or above out_count. The lane writes an index only into a list entry
+       below the count.
+   * - lane 90
+     - tap_shift of u_rs_decoder5 also set in steps 1 to 9
+     - proof. The extra taps are read only where they hold the spare place
+       of the syndrome ring, which is 0.
+   * - lane 97
+     - entry 2 of column 102 records its value on a miss
+     - no test and no proof yet. A third entry in a column list comes only
+       from a level-3 decode in C3. The drain applies C3's entries through
+       the hit compare, not through recorded values, and C1 of the next
+       codeword rewrites every column's entries before any later row pass
+       records one, so the recorded value of a third entry is never written
+       to a bank.
+   * - lane 100
+     - step_clear of u_delta_syndromes3 without reset
+     - proof. After a reset the step is 0, so a stale clear can only clear
+       syndromes that are already 0.
+   * - top 16
+     - the crossing copy of a reset released one pclk edge early
+     - no test and no proof. After presetn the APB end of the event
+       crossing leaves reset one pclk edge sooner, so a counter can take an
+       event one pclk cycle earlier. The count itself does not change, and
+       *Homburg-GCCD interface* gives only an upper bound (16 pclk cycles) for
+       that cycle, so no check at the ports can tell the two apart.
+   * - top 18
+     - dispatch's turn kept to lanes 0 and 1
+     - no test and no proof. Dispatch still takes the next free lane when
+       the preferred one is busy, so every lane takes codewords. Only the
+       choice among several free lanes changes, which the specification
+       leaves to the RTL. All twelve runs of the top bench give the same
+       results and cycle counts with and without this mutant.
+   * - top 20
+     - a clear in the same cycle as a step of u_lane2.u_delta_syndromes5
+       drops the step
+     - no test and no proof yet. The clear comes with the hand-over, three
+       cycles after the last result of a pass, and the next pass's first
+       result comes at least 18 cycles after its first read, so a clear and
+       a correction step never meet in the lane. At the module's own ports
+       they can meet, and the script's miter of this mutant shows the
+       difference there.
+   * - top 30
+     - a bit of a product in lane 1's RS root search
+     - the lanes run with seed 14
+   * - top 99
+     - u_lane1.sram_valid without reset
+     - no test and no proof yet. The lane's reset comes from the top's
+       synchronizer, so it spans at least two clock edges (the minimum of 4
+       cycles in test_mode). At the first of them sram_valid takes
+       access_valid, which the reset holds at 0, so the lane leaves every
+       reset in the same state as the design.
+   * - top 100
+     - u_lane3.u_rs_decoder3 writes an error value in every cycle
+     - proof. The extra writes go only to the slot after the last value
+       found, so every slot marked valid holds the design's value. The
+       lane reads a value only with its valid bit.

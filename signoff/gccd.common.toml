@@ -72,3 +72,9 @@ reason = "func has no setup check from scan_in, which makes the ports asynchrono
 # The lane's own runs check them on its GDS.
 [decks]
 extra_rules = false
+
+# Sustained codeword interval: four lanes share the codewords, and each finishes one within
+# 352 + 3,072/D cycles (3,424 at D = 1), so codewords leave at least every 3,424 / 4 = 856 cycles.
+[[goal]]
+figure = "bench_codeword_interval"
+max = 856

@@ -12,6 +12,10 @@ module gccd_tb;
   localparam int BEATS = 256;
   localparam int NO_LAST = 256;
   localparam int BUDGET = 352 + 3072 / gccd_pkg::D;
+  localparam int LANES = 4;
+  localparam int STAGING_SLOTS = 2;
+  localparam int FILL_STALL = 132;
+  localparam int TOP_INTERVAL = 384;
   localparam int WAIT_LIMIT = 20000 + 8 * BUDGET;
   localparam longint CYCLE_LIMIT = 150000 + 60 * BUDGET;
 
@@ -271,6 +275,7 @@ module gccd_tb;
   realtime hold_from = 1.0e12;
   int ready_low_run = 0;
   int ready_low_longest = 0;
+  int ready_low_before_full = 0;
 
   always @(posedge clk) begin
     if (det_valid === 1'b1 && det_ready === 1'b1) begin
@@ -282,6 +287,9 @@ module gccd_tb;
     if (rst_n === 1'b1 && det_valid === 1'b1 && det_ready !== 1'b1 && hold_from > 1.0e11) begin
       ready_low_run++;
       ready_low_longest = ready_low_run > ready_low_longest ? ready_low_run : ready_low_longest;
+      if (count_upper[COUNT_IN] < LANES + STAGING_SLOTS) begin
+        ready_low_before_full = ready_low_run > ready_low_before_full ? ready_low_run : ready_low_before_full;
+      end
     end else begin
       ready_low_run = 0;
     end
@@ -643,7 +651,10 @@ module gccd_tb;
   // A codeword spends up to 352 + 3,072 / D cycles in a lane, which sets the length of every
   // run, so each run keeps to a few codewords.
 
-  // The first two codewords fill the pipeline, so the interval is taken over the rest
+  // The first two codewords fill the pipeline, so the interval is taken over the rest.
+  // Dispatch gives an idle block's first codewords one to each free lane, so both staging
+  // slots can be full only once every lane holds one. Until then det_ready may only drop
+  // around fill bursts, which a lane that never takes a codeword would break.
   task automatic run_workload();
     int count;
     int first;
@@ -661,16 +672,21 @@ module gccd_tb;
       interval = (span + intervals / 2) / intervals;
       $display("FIGURE codeword_interval %0d", interval);
 
-      // The rate is set by the top's 384 cycles or by four lanes at their budget, whichever
-      // is slower, and we allow 5% for the fill and drain bursts that the two share.
-      rate_limit = (BUDGET / 4 > 384 ? BUDGET / 4 : 384) * 105 / 100;
+      // Four lanes at their budget, or the top's own cost where that is slower, with 5% for
+      // the fill and drain bursts that its two sides share
+      rate_limit = BUDGET / LANES > TOP_INTERVAL ? BUDGET / LANES : TOP_INTERVAL * 105 / 100;
       if (interval > rate_limit) begin
         fail($sformatf("codeword_interval %0d is over %0d", interval, rate_limit));
       end
     end
 
+    if (ready_low_before_full > FILL_STALL) begin
+      fail($sformatf("det_ready low for %0d cycles before codeword %0d arrived, while a lane was due to be free",
+                     ready_low_before_full, LANES + STAGING_SLOTS - 1));
+    end
+
     // While the lanes keep up, only fill bursts stop the input
-    if (BUDGET <= 4 * 384 && ready_low_longest > 132) begin
+    if (BUDGET <= LANES * TOP_INTERVAL && ready_low_longest > FILL_STALL) begin
       fail($sformatf("det_ready low for %0d cycles in a row", ready_low_longest));
     end
     settle_pclk(COUNT_SETTLE);
@@ -703,8 +719,6 @@ module gccd_tb;
   // drain back to back in arrival order. Codewords 1 to 4 each leave while the next one
   // drains into the other reorder slot, so the top alone sets their rate, 256 beats and a
   // 128-cycle drain apiece.
-  localparam int TOP_INTERVAL = 384;
-
   task automatic run_drains();
     longint span;
     ready_low = 1'b1;

@@ -46,13 +46,20 @@ package gccd_top_bench_pkg;
     return 1'b0;
   endfunction
 
-  // A line index, now and then one at either end of the outer vector
+  // Line indices step by an odd stride from a random start, so that over a run the errors
+  // of the outer vectors move over every line index
+  localparam int LINE_STRIDE = 37;
+
+  int line_next = -1;
+
   function automatic int pick_line(input int taken [$]);
     int line;
-    int roll;
+    if (line_next < 0) begin
+      line_next = random_below(ROWS);
+    end
     do begin
-      roll = random_below(8);
-      line = roll == 0 ? 0 : roll == 1 ? ROWS - 1 : random_below(ROWS);
+      line = line_next;
+      line_next = (line_next + LINE_STRIDE) % ROWS;
     end while (in_list(line, taken));
     return line;
   endfunction

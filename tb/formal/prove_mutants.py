@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Equivalence proofs of the sign-off's surviving mutants that no port shows.
+
+A miter holds a changed copy of the mutant's module beside the unchanged one. Yosys
+writes it as an AIG, started from zeros with both copies in reset, and ABC proves that
+its output never rises. Where the two copies drift apart inside and meet again at the
+ports, a shadow of the mutant's register is built into one copy of the module instead,
+and SymbiYosys proves by k-induction that every use of it agrees with the design.
+"""
+
+import argparse
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+HERE = pathlib.Path(__file__).resolve().parent
+
+# Index 89 of the index table is alpha^241, outside the shortened line, so its entry is 0.
+INDEX_TABLE_EDITS = [
+    ("module gccd_bch_index_table (",
+     "module gccd_bch_index_table_mutant #(\n  parameter bit MUTANT = 1'b0\n) ("),
+    ("  assign {in_range, index} = INDEX_TABLE[locator];",
+     "  localparam logic [255:0][7:0] USED_TABLE = MUTANT ? INDEX_TABLE ^ (2048'(1) << 714) : INDEX_TABLE;\n\n"
+     "  assign {in_range, index} = USED_TABLE[locator];"),
+]
+
+SYNDROME_EDITS_HEAD = [
+    ("module gccd_rs_syndrome #(\n  parameter int WEIGHT = 3,",
+     "module gccd_rs_syndrome_mutant #(\n  parameter bit MUTANT = 1'b0,\n  parameter int WEIGHT = 3,"),
+]
+
+# The RS decoder with its roots, the locator's length and the error values taken from free
+# inputs, so that a proof about its slots holds whatever the key equation gives
+FREE_RESULTS = [
+    ("  output logic [T-1:0][7:0]   error_value\n);",
+     "  output logic [T-1:0][7:0]   error_value,\n  input  logic [7:0]          free_roots,\n"
+     "  input  logic [2:0]          free_length,\n  input  logic [7:0]          free_value\n);"),
+    ("    .roots(roots)\n  );", "    .roots()\n  );\n\n  assign roots = free_roots;"),
+    ("        error_value[value_slot] <= gf_mul(numerator_held[2], inverse);",
+     "        error_value[value_slot] <= free_value;"),
+    ("        fail <= int'(length) > T || int'(root_count) != int'(length);",
+     "        fail <= int'(free_length) > T || int'(root_count) != int'(free_length);"),
+    ("          error_valid[s] <= int'(length) <= T && int'(root_count) == int'(length) && s < int'(root_count);",
+     "          error_valid[s] <= int'(free_length) <= T && int'(root_count) == int'(free_length)"
+     " && s < int'(root_count);"),
+]
+
+# Each entry: the mutant as the sign-off names it, the RTL files that the miter reads, the
+# changed copies (file, edits), the miter, and whether the two must agree.
+MUTANTS = {
+    "lane18": {
+        "change": "rtl/gccd_bch_index_table.sv:25, bit 2 of INDEX_TABLE[locator] inverted in g_index[2]",
+        "rtl": ["gccd_bch_field_pkg.sv", "gccd_bch_cube_root.sv", "gccd_bch_cubic_table.sv",
+                "gccd_bch_index_table.sv", "gccd_bch_decoder.sv"],
+        "copies": [
+            ("gccd_bch_index_table.sv", INDEX_TABLE_EDITS),
+            ("gccd_bch_decoder.sv", [
+                ("module gccd_bch_decoder #(", "module gccd_bch_decoder_mutant #("),
+                ("    gccd_bch_index_table u_index_table (",
+                 "    gccd_bch_index_table_mutant #(.MUTANT(root == 2)) u_index_table ("),
+            ]),
+        ],
+        "miter": "miter_lane18.sv",
+        "equal": True,
+    },
+    "lane90": {
+        "change": "rtl/gccd_rs_decoder.sv:48, 'int'(value) >= low' inverted in u_rs_decoder5.tap_shift",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=2", "shadow_lane90.svh", []),
+        "depth": 16,
+        "equal": True,
+    },
+    # The same shadow with the taps never shifted in, which the key equation must notice
+    "lane90_control": {
+        "change": "the shadow of lane mutant 90 with tap_shift stuck at 0",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=2", "shadow_lane90.svh",
+                   [("      shadow_shift <= busy_next && (", "      shadow_shift <= 1'b0 && (")]),
+        "depth": 16,
+        "equal": False,
+    },
+    "lane100": {
+        "change": "rtl/gccd_rs_syndrome.sv:97, u_delta_syndromes3.step_clear never reset",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_syndrome.sv"],
+        "copies": [
+            ("gccd_rs_syndrome.sv", SYNDROME_EDITS_HEAD + [
+                ("      step_clear <= 1'b0;\n", ""),
+                ("      step_clear <= clear;\n", ""),
+                ("  // Horner step",
+                 "  always_ff @(posedge clk) begin\n    step_clear <= clear;\n  end\n\n  // Horner step"),
+            ]),
+        ],
+        "miter": "miter_lane100.sv",
+        "equal": True,
+    },
+    "top100": {
+        "change": "rtl/gccd_rs_decoder.sv:435, forney_valid[5] stuck at 1 as the condition of the "
+                  "error_value write in u_rs_decoder3",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=3", "shadow_top100.svh", []),
+        "module_edits": FREE_RESULTS,
+        "engine": "abc pdr",
+        "equal": True,
+    },
+    # The same shadow writing one slot below the mutant's, over a value already marked valid
+    "top100_control": {
+        "change": "the shadow of top mutant 100 writing slot value_slot - 1",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=3", "shadow_top100.svh",
+                   [("      shadow_value[value_slot] <= free_value;",
+                     "      shadow_value[value_slot - 2'd1] <= free_value;")]),
+        "module_edits": FREE_RESULTS,
+        "engine": "abc pdr",
+        "equal": False,
+    },
+    # The module alone lets clear and a step meet, which the lane never does, so this
+    # one must differ. It shows that a miter finds a real difference.
+    "top20": {
+        "change": "rtl/gccd_rs_syndrome.sv:129, 'step_clear && step_valid' stuck at 0 in "
+                  "u_delta_syndromes5, at the module's own ports",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_syndrome.sv"],
+        "copies": [
+            ("gccd_rs_syndrome.sv", SYNDROME_EDITS_HEAD + [
+                ("        if (step_clear && step_valid) begin",
+                 "        if (MUTANT ? 1'b0 : step_clear && step_valid) begin"),
+            ]),
+        ],
+        "miter": "miter_top20.sv",
+        "equal": False,
+    },
+}
+
+
+def edited_copy(name, edits, folder):
+    text = (RTL / name).read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"{name}: the text to change is not there once: {old!r}")
+        text = text.replace(old, new)
+    path = folder / name.replace(".sv", "_mutant.sv")
+    path.write_text(text)
+    return path
+
+
+def prove_shadow(spec, folder):
+    name, top, parameter, snippet, edits = spec["shadow"]
+    text = (RTL / name).read_text()
+    for old, new in spec.get("module_edits", []):
+        if text.count(old) != 1:
+            sys.exit(f"{name}: the text to change is not there once: {old!r}")
+        text = text.replace(old, new)
+    shadow = (HERE / snippet).read_text()
+    for old, new in edits:
+        if shadow.count(old) != 1:
+            sys.exit(f"{snippet}: the text to change is not there once: {old!r}")
+        shadow = shadow.replace(old, new)
+    end = text.rindex("endmodule")
+    (folder / name).write_text(text[:end] + shadow + "\n" + text[end:])
+    sources = [str(RTL / rtl) for rtl in spec["rtl"]] + [str(folder / name)]
+
+    # k-induction after a base case from reset of the same depth, or PDR
+    depth = f"depth {spec['depth']}\n" if "depth" in spec else ""
+    (folder / "shadow.sby").write_text(
+        f"[options]\nmode prove\n{depth}"
+        f"[engines]\n{spec.get('engine', 'smtbmc yices')}\n"
+        "[script]\n"
+        f"read_slang --top {top} -G {parameter} {' '.join(sources)}\n"
+        f"prep -top {top}\nasync2sync\n")
+    with open(folder / "sby.log", "w") as log:
+        subprocess.run(["sby", "-f", "-d", str(folder / "run"), str(folder / "shadow.sby")],
+                       stdout=log, stderr=subprocess.STDOUT, timeout=7200)
+    text = (folder / "sby.log").read_text()
+    if "DONE (PASS" in text:
+        return "equivalent", f"log in {folder / 'sby.log'}"
+    if "DONE (FAIL" in text:
+        return "different", f"log in {folder / 'sby.log'}"
+    return "undecided", f"log in {folder / 'sby.log'}"
+
+
+def prove(key, spec, build):
+    folder = build / key
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    if "shadow" in spec:
+        return prove_shadow(spec, folder)
+    sources = [str(RTL / name) for name in spec["rtl"]]
+    sources += [str(edited_copy(name, edits, folder)) for name, edits in spec["copies"]]
+    sources.append(str(HERE / spec["miter"]))
+    top = spec["miter"].removesuffix(".sv")
+    aig = folder / "miter.aig"
+
+    # Miter as an AIG
+    script = (f"read_slang --top {top} {' '.join(sources)}; prep -top {top}; async2sync; flatten; "
+              f"dffunmap; formalff -clk2ff; techmap; opt -fast; setundef -undriven -zero; aigmap; "
+              f"write_aiger -zinit {aig}")
+    with open(folder / "yosys.log", "w") as log:
+        if subprocess.run(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            return "error", f"yosys failed, log in {folder / 'yosys.log'}"
+
+    # Signal correspondence, then the proof
+    command = f"read_aiger {aig}; strash; &get; &scorr; &put; print_stats; dprove -v"
+    with open(folder / "abc.log", "w") as log:
+        subprocess.run(["yosys-abc", "-c", command], stdout=log, stderr=subprocess.STDOUT, timeout=3600)
+    text = (folder / "abc.log").read_text()
+    if "not equivalent" in text or "was asserted" in text:
+        return "different", f"log in {folder / 'abc.log'}"
+    if "Networks are equivalent" in text or re.search(r"^UNSATISFIABLE", text, re.MULTILINE):
+        return "equivalent", f"log in {folder / 'abc.log'}"
+    return "undecided", f"log in {folder / 'abc.log'}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--build", default="build/formal", help="folder for the copies and logs")
+    parser.add_argument("mutants", nargs="*", help=f"some of {', '.join(MUTANTS)}; all by default")
+    arguments = parser.parse_args()
+    build = pathlib.Path(arguments.build).resolve()
+
+    failed = 0
+    for key in arguments.mutants or MUTANTS:
+        spec = MUTANTS[key]
+        verdict, where = prove(key, spec, build)
+        wanted = "equivalent" if spec["equal"] else "different"
+        result = "PASS" if verdict == wanted else "FAIL"
+        failed += result == "FAIL"
+        print(f"{result} {key}: {verdict}, {wanted} expected ({spec['change']}); {where}")
+    print(f"{len(arguments.mutants or MUTANTS) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
