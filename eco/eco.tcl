@@ -81,6 +81,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $frozen_dir/7_final.spef
 }
 set masters_before [count_masters]
+set frozen_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
+}
 set area_before [cell_area]
 puts "frozen start: [format %.1f $area_before] um2 of cells"
 report_worst_slack -max -digits 3
@@ -195,22 +199,26 @@ foreach {swap count} $swaps {
   puts [format "eco swap: %6d  %s" $count $swap]
 }
 
-# Legal places for the new and swapped cells only
-set locked {}
-set new_set [dict create]
-foreach inst $new_insts {
-  dict set new_set [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legal places for new, swapped and resized cells only
+# Every other cell keeps its frozen place: it is locked around each legalization, since the
+# legalizer would otherwise shift neighbours by a site, clock tree buffers among them.
+proc place_changed_cells {} {
+  global frozen_masters
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen_masters $name]
+        && [dict get $frozen_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_changed_cells
 global_connect
 check_placement -verbose
 
@@ -233,7 +241,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-detailed_placement
+place_changed_cells
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 foreach round {1 2} {
   estimate_parasitics -global_routing
@@ -241,7 +249,7 @@ foreach round {1 2} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 0.1
   unset_clock_uncertainty -hold $sram_clock_pins
-  detailed_placement
+  place_changed_cells
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 }
 estimate_parasitics -global_routing
@@ -293,7 +301,7 @@ repair_timing -setup -setup_margin 0.45 -skip_pin_swap -skip_gate_cloning
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
-detailed_placement
+place_changed_cells
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 detailed_route {*}$route_options
 if {[check_antennas] > 0} {
