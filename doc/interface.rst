@@ -349,7 +349,8 @@ synchronizers pass the resets straight through.
        counters read 0 from within 16 pclk cycles of the assertion until the
        release and count from 0 after it. STATUS.core_active reads 0 within 4
        pclk cycles of the assertion and 1 within 5 pclk cycles after the
-       release. CTRL keeps its value.
+       release. A read whose access cycle begins at the second pclk edge after
+       the release still returns core_active = 0. CTRL keeps its value.
    * - presetn alone
      - apb_pready = 0, apb_pslverr = 0. The streams run on.
      - CTRL returns to 0, so a hold is released. The counters return to 0.
@@ -371,6 +372,12 @@ An access in the first cycle after a reset ends sees the reset state:
   counters 0), or writes CTRL normally.
 * With CTRL.hold_input = 1, det_ready stays 0 through a reset of the core
   domain alone and after it, until the hold is cleared.
+* The counters count nothing before the fifth pclk edge after either reset is
+  released (the first rising edge after the release is the first edge). The
+  crossing leaves reset at the second edge, and an event then takes two edges
+  through its synchronizer and one more to be added. A counter read whose
+  access cycle begins at the fifth edge therefore returns 0, even for an event
+  just after the release.
 
 A reset of one domain during a crossing handshake clears both ends of the
 crossing. An event whose handshake is in flight is then not counted, and no
@@ -409,7 +416,9 @@ Requests that meet
      - They are drained one at a time in arrival order. The next grant
        follows the last row of the previous drain at the top.
    * - several free lanes for one staged codeword
-     - The choice is free and not visible at the ports.
+     - The lanes are taken in turn, as the specification gives it (section
+       Dispatch). A codeword decoded in lane 0 or 3 leaves exactly 8 cycles
+       later than one decoded in lane 1 or 2.
    * - rst_n or presetn during a crossing handshake
      - See Resets above.
 

@@ -552,8 +552,18 @@ Dispatch
 Dispatch sends each staged codeword, in arrival order, as a fill burst of 128
 consecutive rows to a lane that reports itself free. The west bus serves lane 1
 at hop 0 and lane 0 at hop 1, and the east bus serves lane 2 at hop 0 and lane
-3 at hop 1. Which free lane is taken is not visible at the ports and is left to
-the RTL.
+3 at hop 1.
+
+The lanes are tried in turn, starting from the lane after the one that took the
+previous fill, and lane 0 comes first after a core reset. The first free lane
+in that order takes the codeword. For example, codewords sent one at a time
+into an idle block go to lanes 0, 1, 2, 3, 0 and so on, and a busy lane is
+simply passed over. The choice shows at the ports as latency. An outer lane's
+fill, status, grant and drain all pass through the registers of the inner lane,
+so a codeword decoded in lane 0 or 3 leaves exactly 8 cycles later than the
+same codeword decoded in lane 1 or 2. The top bench's dispatch run measured
+2,761 and 2,753 cycles from the last beat at det to the last beat at dec for
+codeword 0 of top_stream.
 
 Collection and reorder
 ----------------------
@@ -1017,6 +1027,17 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - test_mode
      - resets with test_mode high, where the synchronizers are bypassed, so
        apb_pready rises with presetn and det_ready at the third clk edge
+   * - top
+     - reset_release
+     - reads timed from the release of a reset. STATUS must read 0 at the
+       second pclk edge after rst_n and 1 at the fifth. A codeword whose last
+       beat is taken just after presetn must not show in CODEWORDS_IN at the
+       fifth pclk edge, and must show by the seventeenth.
+   * - top
+     - dispatch
+     - five codewords one at a time into an idle block, which go to lanes 0,
+       1, 2, 3 and 0. Each must leave 8 cycles later from lane 0 or 3 than
+       from lane 1 or 2.
 
 Test vectors
 ------------
@@ -1139,18 +1160,16 @@ minutes.
        syndromes that are already 0.
    * - top 16
      - the crossing copy of a reset released one pclk edge early
-     - no test and no proof. After presetn the APB end of the event
-       crossing leaves reset one pclk edge sooner, so a counter can take an
-       event one pclk cycle earlier. The count itself does not change, and
-       *Homburg-GCCD interface* gives only an upper bound (16 pclk cycles) for
-       that cycle, so no check at the ports can tell the two apart.
+     - the reset_release run. After presetn the APB end of the event
+       crossing leaves reset one pclk edge sooner, so a codeword taken just
+       after the release reaches CODEWORDS_IN at the fourth pclk edge instead
+       of the fifth, which *Homburg-GCCD interface*, section Resets, rules
+       out.
    * - top 18
      - dispatch's turn kept to lanes 0 and 1
-     - no test and no proof. Dispatch still takes the next free lane when
-       the preferred one is busy, so every lane takes codewords. Only the
-       choice among several free lanes changes, which the specification
-       leaves to the RTL. All twelve runs of the top bench give the same
-       results and cycle counts with and without this mutant.
+     - the dispatch run. The third and fourth codewords go to lanes 0 and 1
+       instead of 2 and 3, so the third leaves 8 cycles later and the fourth
+       8 cycles sooner than the order in section Dispatch gives.
    * - top 20
      - a clear in the same cycle as a step of u_lane2.u_delta_syndromes5
        drops the step

@@ -295,6 +295,8 @@ module gccd_tb;
     end
   end
 
+  longint last_in_cycle = 0;
+
   task automatic arrive(input send_t item);
     expect_t entry;
     logic [10:0] lane_status;
@@ -303,8 +305,12 @@ module gccd_tb;
     entry.status = {lane_status[10], item.last_beat != 9'd255, lane_status[9:0], 4'(sequence_number)};
     expect_queue.push_back(entry);
     sequence_number++;
+    last_in_cycle = cycle;
     count_event(COUNT_IN, 1);
   endtask
+
+  // A run can keep the last beat of a codeword back until a chosen cycle
+  bit hold_last_beat = 1'b0;
 
   task automatic send_codeword(input send_t item);
     int epoch;
@@ -320,6 +326,9 @@ module gccd_tb;
       end
       if (epoch != core_epoch) begin
         break;
+      end
+      while (hold_last_beat && beat == final_beat && epoch == core_epoch) begin
+        next_cycle();
       end
       row_value = received_row(item, beat / 2);
       det_valid = 1'b1;
@@ -947,6 +956,108 @@ module gccd_tb;
     pulse_reset(1'b1, 1'b1, RESET_NS);
   endtask
 
+  // Reset edges placed about 1 ns after a pclk edge, clear of clk, so that the reads below
+  // fall at known pclk edges after the release
+  task automatic wait_pclk_phase();
+    next_pclk();
+    #(DRIVE_NS);
+    while (edge_distance($realtime) < 1.0) begin
+      #0.25;
+    end
+  endtask
+
+  // Reads timed from the release of a reset. A read's data is registered at the edge that
+  // starts its access cycle, and apb_access starts its setup cycle at the next pclk edge.
+  task automatic run_reset_release();
+    logic [31:0] early_data;
+    logic [31:0] read_data;
+    logic read_error;
+    int first;
+    int access_edge;
+
+    // STATUS after rst_n, at the second and the fifth edge
+    wait_pclk_phase();
+    assert_core_reset();
+    #(RESET_NS);
+    wait_pclk_phase();
+    release_resets();
+    apb_access(1'b0, STATUS_ADDRESS, '0, early_data, read_error);
+    apb_access(1'b0, STATUS_ADDRESS, '0, read_data, read_error);
+    $display("reset_release: STATUS reads %h at edge 2 and %h at edge 5 after rst_n", early_data, read_data);
+    if (early_data !== 32'h0 || read_data !== 32'h1) begin
+      fail("reset_release: STATUS must read 0 at edge 2 and 1 at edge 5 after rst_n");
+    end
+
+    // A codeword whose last beat is taken at the third clk edge after presetn, so that its
+    // CODEWORDS_IN event waits for the crossing to leave reset
+    settle_pclk(4);
+    hold_last_beat = 1'b1;
+    first = beats_accepted;
+    queue_cases(0, 1);
+    wait (beats_accepted == first + BEATS - 1);
+    wait_pclk_phase();
+    assert_apb_reset();
+    #(RESET_NS);
+    wait_pclk_phase();
+    release_resets();
+    fork
+      begin
+        @(posedge clk);
+        #(period_ns / 2.0);
+        hold_last_beat = 1'b0;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #(DRIVE_NS);
+      end
+    join
+    if (beats_accepted != first + BEATS) begin
+      fail("reset_release: last beat not taken by pclk edge 3 after presetn");
+    end
+
+    // 0 at edge 5, then the codeword within 16 pclk cycles
+    apb_access(1'b0, CODEWORDS_IN_ADDRESS, '0, early_data, read_error);
+    access_edge = 5;
+    read_data = '0;
+    while (read_data == 32'h0 && access_edge < 17) begin
+      access_edge += 3;
+      apb_access(1'b0, CODEWORDS_IN_ADDRESS, '0, read_data, read_error);
+    end
+    $display("reset_release: CODEWORDS_IN reads %h at edge 5 and %h at edge %0d after presetn", early_data,
+             read_data, access_edge);
+    if (early_data !== 32'h0 || read_data !== 32'h1) begin
+      fail("reset_release: CODEWORDS_IN must read 0 at edge 5 after presetn and count the codeword by edge 17");
+    end
+    wait_all_out("reset_release");
+    settle_pclk(COUNT_SETTLE);
+    check_counters("reset_release");
+  endtask
+
+  // Codewords one at a time into an idle block after a core reset go to lanes 0, 1, 2, 3
+  // and 0 again. Each leaves OUTER_LANE_DELAY cycles later from an outer lane (0 or 3) than
+  // from an inner one, so the pattern of latencies shows the order.
+  localparam int OUTER_LANE_DELAY = 8;
+
+  task automatic run_dispatch();
+    longint latency [LANES + 1];
+    longint expected;
+    for (int index = 0; index <= LANES; index++) begin
+      queue_cases(0, 1);
+      wait_all_out("dispatch");
+      latency[index] = last_beat_cycles[index] - last_in_cycle;
+      wait_cycles(100);
+    end
+    for (int index = 0; index <= LANES; index++) begin
+      expected = latency[1] + (index % LANES == 1 || index % LANES == 2 ? 0 : OUTER_LANE_DELAY);
+      $display("dispatch: codeword %0d, lane %0d in turn, latency %0d, expected %0d", index, index % LANES,
+               latency[index], expected);
+      if (latency[index] != expected) begin
+        fail($sformatf("dispatch: codeword %0d took %0d cycles, %0d expected from lane %0d", index,
+                       latency[index], expected, index % LANES));
+      end
+    end
+  endtask
+
   // Traffic and each reset with test_mode high, where the resets skip their synchronizers.
   // The monitors then expect apb_pready with presetn and det_ready at the third edge.
   task automatic run_test_mode();
@@ -1090,6 +1201,8 @@ module gccd_tb;
       "random": run_random();
       "lanes": run_lanes(16);
       "test_mode": run_test_mode();
+      "reset_release": run_reset_release();
+      "dispatch": run_dispatch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -65,9 +65,9 @@ module gccd_top_smoke_tb;
   );
 
   // Codewords
-  // With the stand-in lane a codeword comes back as it went in, with zeros after an
-  // early end, and row 0 bits 20 to 12 set how long the lane keeps it. With +case=FILE
-  // the rows and status expected from the lane are read from a case file of the model.
+  // Random rows, with zeros after an early end, and the rows and status that the decoder
+  // model gives for them. With +case=FILE the rows and status come from a case file of the
+  // model instead.
   logic [127:0] sent_rows [MAX_SENT*128];
   logic [127:0] expected_rows [MAX_SENT*128];
   logic [10:0]  expected_lane_status [MAX_SENT];
@@ -79,7 +79,6 @@ module gccd_top_smoke_tb;
   logic [127:0] case_words [CASE_WORDS];
   int           case_codewords = 0;
   int           case_next = 0;
-  bit           full_lane_time = 1'b0;
 
   function automatic int new_codeword(input int beats, input bit with_last);
     int id;
@@ -94,22 +93,23 @@ module gccd_top_smoke_tb;
         expected_rows[id*128 + row] = case_words[expected_word(case_next, row)];
       end else begin
         sent_rows[id*128 + row] = random_row();
-        if (row == 0 && full_lane_time) begin
-          sent_rows[id*128][20:12] = '1;
-        end
-        expected_rows[id*128 + row] = sent_rows[id*128 + row];
         if (2*row >= beats) begin
-          expected_rows[id*128 + row] = '0;
+          sent_rows[id*128 + row] = '0;
         end else if (2*row + 1 >= beats) begin
-          expected_rows[id*128 + row][127:64] = '0;
+          sent_rows[id*128 + row][127:64] = '0;
         end
+        model_rows[row] = sent_rows[id*128 + row];
       end
     end
     if (use_case) begin
       expected_lane_status[id] = case_words[status_word(case_next)][10:0];
       case_next = (case_next + 1) % case_codewords;
     end else begin
-      expected_lane_status[id] = {expected_rows[id*128][127], expected_rows[id*128][9:0]};
+      model_decode();
+      for (int row = 0; row < 128; row++) begin
+        expected_rows[id*128 + row] = model_rows[row];
+      end
+      expected_lane_status[id] = model_status();
     end
     return id;
   endfunction
@@ -464,7 +464,6 @@ module gccd_top_smoke_tb;
     ready_percent = 100;
     idle_percent = 0;
     first = last_times.size();
-    full_lane_time = 1'b1;
     queue_codewords(96);
     wait_drained(100000);
     // The window leaves out the first codewords and the tail that drains after the input stops
@@ -474,7 +473,6 @@ module gccd_top_smoke_tb;
     end else begin
       fail("codewords missing in the sustained run");
     end
-    full_lane_time = 1'b0;
     check_counters();
 
     // APB reset alone, with codewords waiting in the lanes
