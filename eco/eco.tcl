@@ -120,6 +120,41 @@ if {$xor_plan ne {}} {
     [tcl::mathfunc::min {*}$xor_slacks] [llength [lsearch -all -index 2 $xor_plan 1]]]
 }
 
+# Clock tree
+# The tree stays as frozen: its buffers and gates, and the tie chains on the SRAMs' BIST clock
+# pins, which count as clock tree too, are locked and left alone by every repair. Hold repair
+# otherwise shifted three of those tie buffers by a site in the first ECO lane.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne {} && [sta::is_clock $pin]} {
+        lappend tree_cells [$inst getName]
+        break
+      }
+    }
+  }
+}
+set bist_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
+  -filter "name == A_BIST_CLK"]
+foreach cell [get_fanin -to $bist_clock_pins -only_cells -trace_arcs all] {
+  if {[get_full_name $cell] ne ""} {
+    lappend tree_cells [get_full_name $cell]
+  }
+}
+set tree_cells [lsort -unique $tree_cells]
+set_dont_touch [get_cells $tree_cells]
+set tree_locked {}
+foreach name $tree_cells {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend tree_locked $inst
+  }
+}
+puts "clock tree: [llength $tree_cells] cells kept, [llength $tree_locked] of them locked"
+
 remove_fillers
 global_route -start_incremental
 
@@ -235,6 +270,8 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 # repair, and slew and load keep 20% in hand.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
   -filter "name == A_CLK"]
+
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -350,4 +387,7 @@ foreach name $banned_cells {
   }
 }
 
+foreach inst $tree_locked {
+  $inst setPlacementStatus PLACED
+}
 write_db $build_dir/6_route.odb
