@@ -420,8 +420,8 @@ CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd equiv-gccd
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane scan-gccd_lane \
             abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd scan-gccd \
             equiv-final-gccd flat-timing clock-tree \
-            eco-gccd_lane banned-gccd_lane check-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
-            eco-gccd banned-gccd check-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
+            eco-gccd_lane banned-gccd_lane check-eco-gccd_lane scan-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
+            eco-gccd banned-gccd check-eco-gccd scan-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
             coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
