@@ -169,7 +169,7 @@ mutants-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants
 
 signoff-$(1): final-$(1)
-	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_$(1))
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1) bench-$(1) equiv-$(1) equiv-final-$(1)
 .PHONY: early-$(1) check-$(1) design-$(1) coverage-$(1) mutants-$(1) signoff-$(1)
@@ -254,7 +254,7 @@ equiv-eco-$(1): $(ECO)/$(1)/7_final.v $(LANE_LIBERTY_eco_$(1))
 	$$(call prove,$(1),$(ECO)/$(1)/7_final.v,equiv_final,$(ECO)/$(1)/equiv_final,$(LANE_LIBERTY_eco_$(1)))
 
 signoff-eco-$(1): eco-$(1)
-	$(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_$(1))
 
 .PHONY: eco-$(1) banned-$(1) check-eco-$(1) equiv-eco-$(1) signoff-eco-$(1)
 endef
@@ -391,6 +391,9 @@ equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 # reads its lane's report, and the frozen and the ECO run of a level side by side. Then the
 # project's own checks on every layout. Each step runs even where an earlier one failed, and the
 # target fails if any did.
+# SIGNOFF_OPTIONS passes options to every sign-off run, and SIGNOFF_OPTIONS_LEVEL to those of
+# one level (for instance SIGNOFF_OPTIONS_gccd=--record, since the top's power counts its lanes
+# from their whole runs, so its figures can only be recorded after them).
 SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-final-gccd_lane equiv-final-gccd \
                   flat-timing clock-tree banned-gccd_lane banned-gccd check-eco-gccd_lane check-eco-gccd \
                   scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
