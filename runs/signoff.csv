@@ -1,31 +1,60 @@
 name,figure,value
 gccd,aspect_ratio,4.50037
 gccd,bench_codeword_interval,580
-gccd,cell_area_um2,228155
+gccd,cell_area_um2,229170
 gccd,core_area_um2,1.05963e+07
 gccd,die_area_um2,1.0675e+07
-gccd,excepted_endpoints,2064
-gccd,exceptions,11
-gccd,hold_slack_ns,0.075924
+gccd,excepted_endpoints,2046
+gccd,exceptions,10
+gccd,hold_slack_ns,0.074688
 gccd,max_delays_ns,66.45
 gccd,period_ns,6.45
-gccd,power_mw,257.34
-gccd,setup_slack_ns,0.535094
-gccd,synth_cells,6705
-gccd,timed_endpoints,12444
-gccd,wire_length_um,1.29336e+06
+gccd,power_mw,23.7284
+gccd,setup_slack_ns,0.45272
+gccd,synth_cells,6711
+gccd,timed_endpoints,12460
+gccd,wire_length_um,1.29932e+06
+gccd_eco,aspect_ratio,4.50037
+gccd_eco,bench_codeword_interval,580
+gccd_eco,cell_area_um2,246557
+gccd_eco,core_area_um2,1.05963e+07
+gccd_eco,die_area_um2,1.0675e+07
+gccd_eco,excepted_endpoints,2046
+gccd_eco,exceptions,10
+gccd_eco,hold_slack_ns,0.041544
+gccd_eco,max_delays_ns,66.45
+gccd_eco,period_ns,6.45
+gccd_eco,setup_slack_ns,0.359164
+gccd_eco,synth_cells,6711
+gccd_eco,timed_endpoints,12460
+gccd_eco,wire_length_um,1.34066e+06
 gccd_lane,bench_decoder_units,1
 gccd_lane,bench_lane_cycles,2483
-gccd_lane,cell_area_um2,1.25791e+06
+gccd_lane,cell_area_um2,1.25861e+06
 gccd_lane,core_area_um2,2.1339e+06
 gccd_lane,die_area_um2,2.16152e+06
-gccd_lane,excepted_endpoints,8
-gccd_lane,exceptions,4
-gccd_lane,hold_slack_ns,0.086389
+gccd_lane,excepted_endpoints,4
+gccd_lane,exceptions,3
+gccd_lane,hold_slack_ns,0.095914
 gccd_lane,lane_cycles_over_budget,-941
 gccd_lane,period_ns,6.45
-gccd_lane,power_mw,58.4692
-gccd_lane,setup_slack_ns,0.486802
+gccd_lane,power_mw,57.9242
+gccd_lane,setup_slack_ns,0.486929
 gccd_lane,synth_cells,41508
 gccd_lane,timed_endpoints,57402
-gccd_lane,wire_length_um,3.56092e+06
+gccd_lane,wire_length_um,3.5709e+06
+gccd_lane_eco,bench_decoder_units,1
+gccd_lane_eco,bench_lane_cycles,2483
+gccd_lane_eco,cell_area_um2,1.29405e+06
+gccd_lane_eco,core_area_um2,2.1339e+06
+gccd_lane_eco,die_area_um2,2.16152e+06
+gccd_lane_eco,excepted_endpoints,4
+gccd_lane_eco,exceptions,3
+gccd_lane_eco,hold_slack_ns,0.082617
+gccd_lane_eco,lane_cycles_over_budget,-941
+gccd_lane_eco,period_ns,6.45
+gccd_lane_eco,power_mw,59.7184
+gccd_lane_eco,setup_slack_ns,0.352247
+gccd_lane_eco,synth_cells,41508
+gccd_lane_eco,timed_endpoints,57402
+gccd_lane_eco,wire_length_um,3.71892e+06
