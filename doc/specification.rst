@@ -1124,11 +1124,20 @@ inside and meet again at the ports, the mutant's register is built as a shadow
 into one copy and checked, by k-induction or PDR, at every place where it is
 used. A proof at the ports of the module that holds the mutant holds for the
 lane and the top. Two of the proofs leave out an output that the lane reads
-only under a condition, as the table says. The script also runs three checks
-that must find a difference (the shadows of lane 90 and top 100 with a real
-fault, and top 20 at its module's own ports), so that each kind of proof is
-seen to fail. On the frozen RTL it printed ``7 passed, 0 failed`` in 10
-minutes.
+only under a condition, as the table says.
+
+A mutant of a reset needs the resets as they are. Its proof keeps every clock
+and asynchronous reset of the lane, so that a reset can begin and end between
+two clock edges, and takes the kit's clock gates and reset mux as their
+behaviour, with the SRAMs left open. Signals that the proof does not depend on
+are cut loose and take any value.
+
+The script also runs five checks that must find a difference, so that each
+kind of proof is seen to fail: the shadows of lane 90 and top 100 with a real
+fault, top 99 with a reset shorter than a clock cycle, top 20 at its module's
+ports with any inputs, and the decoder bound of lane 97 set one lower. On the
+frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
+(359 s).
 
 .. list-table::
    :header-rows: 1
@@ -1153,7 +1162,13 @@ minutes.
        the hit compare, not through recorded values, and C1 of the next
        codeword rewrites every column's entries before any later row pass
        records one, so the recorded value of a third entry is never written
-       to a bank.
+       to a bank. The value of entry 2 reaches the banks only while its hit
+       and the recorded flag of tile column 3 are both set. A proof needs
+       that lane property, which in turn rests on C1 and C2 writing at most
+       one and two entries a column. The script proves the second part (a
+       BCH decode at level L finds at most L errors, by k-induction on the
+       decoder with the level passed through as its tag). The lane property
+       is not proved.
    * - lane 100
      - step_clear of u_delta_syndromes3 without reset
      - proof. After a reset the step is 0, so a stale clear can only clear
@@ -1173,22 +1188,31 @@ minutes.
    * - top 20
      - a clear in the same cycle as a step of u_lane2.u_delta_syndromes5
        drops the step
-     - no test and no proof yet. The clear comes with the hand-over, three
-       cycles after the last result of a pass, and the next pass's first
-       result comes at least 18 cycles after its first read, so a clear and
-       a correction step never meet in the lane. At the module's own ports
-       they can meet, and the script's miter of this mutant shows the
-       difference there.
+     - proof at the module's ports, with the lane's part argued only. The
+       miter shows the mutant equal to the design when a step never comes
+       in the cycle of a clear, and different when it may. In the lane the
+       clear comes with the hand-over, three cycles after the last result of
+       a pass, and the next pass's first result comes at least 18 cycles
+       after its first read, so a clear and a correction step (vector_clear
+       and delta_valid) never meet. That lane property is not proved. A PDR
+       run on the lane with its clocks and resets kept, and the fill rules
+       of section Slots as assumptions, gave no result in 20 minutes.
    * - top 30
      - a bit of a product in lane 1's RS root search
      - the lanes run with seed 14
    * - top 99
      - u_lane1.sram_valid without reset
-     - no test and no proof yet. The lane's reset comes from the top's
-       synchronizer, so it spans at least two clock edges (the minimum of 4
-       cycles in test_mode). At the first of them sram_valid takes
-       access_valid, which the reset holds at 0, so the lane leaves every
-       reset in the same state as the design.
+     - proof. The lane's reset comes from the top's synchronizer, so it
+       spans at least two clock edges in func mode, and in test_mode, where
+       the pin reaches the lane directly, the minimum of 4 cycles. At the
+       first edge sram_valid takes access_valid, which the reset holds at 0.
+       The proof holds the lane behind the synchronizer with a shadow of
+       sram_valid without reset and the read issue free, and shows the two
+       equal whenever the lane is out of reset. Its only reader,
+       capture_valid, is held in reset too. It assumes only that a reset on
+       the pin spans a rising edge of clk. With the first reset alone held
+       to that, the check finds the difference after a reset in test_mode
+       that ends before the next edge.
    * - top 100
      - u_lane3.u_rs_decoder3 writes an error value in every cycle
      - proof. The extra writes go only to the slot after the last value

@@ -49,6 +49,19 @@ FREE_RESULTS = [
      " && s < int'(root_count);"),
 ]
 
+# The lane's sources, without gccd_lane.sv, which each proof builds with its shadow
+LANE_RTL = ["gccd_pkg.sv", "gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_bch_field_pkg.sv",
+            "gccd_sync.sv", "gccd_reset_sync.sv", "gccd_test_mux.sv", "gccd_clock_gate.sv",
+            "gccd_sram_256x32.sv", "gccd_bank_array.sv", "gccd_lane_ports.sv", "gccd_lane_ctrl.sv",
+            "gccd_lane_rows.sv", "gccd_col_lists.sv", "gccd_row_lists.sv", "gccd_col_syndrome.sv",
+            "gccd_bch_syndrome.sv", "gccd_bch_cube_root.sv", "gccd_bch_cubic_table.sv",
+            "gccd_bch_index_table.sv", "gccd_bch_decoder.sv", "gccd_rs_syndrome.sv", "gccd_rs_chien.sv",
+            "gccd_rs_decoder.sv"]
+
+# The lane's own assertions are left out where its inputs are cut loose, and only the
+# shadow's checks stay
+LANE_CUT = "chformal -assert -remove t:$check n:*shadow_* %d\nflatten\n"
+
 # Each entry: the mutant as the sign-off names it, the RTL files that the miter reads, the
 # changed copies (file, edits), the miter, and whether the two must agree.
 MUTANTS = {
@@ -70,7 +83,7 @@ MUTANTS = {
     "lane90": {
         "change": "rtl/gccd_rs_decoder.sv:48, 'int'(value) >= low' inverted in u_rs_decoder5.tap_shift",
         "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
-        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=2", "shadow_lane90.svh", []),
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", ["T=2"], "shadow_lane90.svh", []),
         "depth": 16,
         "equal": True,
     },
@@ -78,7 +91,7 @@ MUTANTS = {
     "lane90_control": {
         "change": "the shadow of lane mutant 90 with tap_shift stuck at 0",
         "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
-        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=2", "shadow_lane90.svh",
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", ["T=2"], "shadow_lane90.svh",
                    [("      shadow_shift <= busy_next && (", "      shadow_shift <= 1'b0 && (")]),
         "depth": 16,
         "equal": False,
@@ -101,7 +114,7 @@ MUTANTS = {
         "change": "rtl/gccd_rs_decoder.sv:435, forney_valid[5] stuck at 1 as the condition of the "
                   "error_value write in u_rs_decoder3",
         "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
-        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=3", "shadow_top100.svh", []),
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", ["T=3"], "shadow_top100.svh", []),
         "module_edits": FREE_RESULTS,
         "engine": "abc pdr",
         "equal": True,
@@ -110,18 +123,79 @@ MUTANTS = {
     "top100_control": {
         "change": "the shadow of top mutant 100 writing slot value_slot - 1",
         "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_chien.sv"],
-        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", "T=3", "shadow_top100.svh",
+        "shadow": ("gccd_rs_decoder.sv", "gccd_rs_decoder", ["T=3"], "shadow_top100.svh",
                    [("      shadow_value[value_slot] <= free_value;",
                      "      shadow_value[value_slot - 2'd1] <= free_value;")]),
         "module_edits": FREE_RESULTS,
         "engine": "abc pdr",
         "equal": False,
     },
-    # The module alone lets clear and a step meet, which the lane never does, so this
-    # one must differ. It shows that a miter finds a real difference.
+    # Part of lane 97 only: that C1 and C2 write no third entry. The lane property that the
+    # mutant rests on is not proved here.
+    "lane97_count": {
+        "change": "a BCH decode at level L finds at most L errors (for rtl/gccd_col_lists.sv:112)",
+        "rtl": ["gccd_bch_field_pkg.sv", "gccd_bch_cube_root.sv", "gccd_bch_cubic_table.sv",
+                "gccd_bch_index_table.sv"],
+        "shadow": ("gccd_bch_decoder.sv", "proof_lane97", [], None, []),
+        "wrappers": ["proof_lane97.sv"],
+        "depth": 10,
+        "engine": "smtbmc z3",
+        "equal": True,
+    },
+    # The same with a bound one lower, which a decode at level 2 or 3 must break
+    "lane97_count_control": {
+        "change": "a BCH decode at level L finds fewer than L errors",
+        "rtl": ["gccd_bch_field_pkg.sv", "gccd_bch_cube_root.sv", "gccd_bch_cubic_table.sv",
+                "gccd_bch_index_table.sv"],
+        "shadow": ("gccd_bch_decoder.sv", "proof_lane97", [], None, []),
+        "wrappers": ["proof_lane97.sv"],
+        "defines": ["LEVEL_BELOW"],
+        "depth": 10,
+        "engine": "smtbmc z3",
+        "equal": False,
+    },
+    # Only issue_valid is cut loose, since the proof needs nothing of the lane's control
+    "top99": {
+        "change": "rtl/gccd_lane.sv:196, u_lane1.sram_valid never reset",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_top99", [], "shadow_top99.svh", []),
+        "wrappers": ["kit_cells.sv", "proof_top99.sv"],
+        "script": LANE_CUT + "cutpoint w:u_lane1.issue_valid\ncutpoint -blackbox\nopt_clean\n",
+        "multiclock": True,
+        "engine": "abc pdr",
+        "equal": True,
+    },
+    # A reset on the pin shorter than a clock cycle, passed straight to the lane in test_mode
+    "top99_control": {
+        "change": "the shadow of top mutant 99 with resets of any length",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_top99", [], "shadow_top99.svh", []),
+        "wrappers": ["kit_cells.sv", "proof_top99.sv"],
+        "defines": ["SHORT_RESET"],
+        "script": LANE_CUT + "cutpoint w:u_lane1.issue_valid\ncutpoint -blackbox\nopt_clean\n",
+        "multiclock": True,
+        "engine": "abc pdr",
+        "equal": False,
+    },
+    # top20 with the inputs that the lane gives: never a clear in the cycle of a step
     "top20": {
         "change": "rtl/gccd_rs_syndrome.sv:129, 'step_clear && step_valid' stuck at 0 in "
-                  "u_delta_syndromes5, at the module's own ports",
+                  "u_delta_syndromes5, at its ports with a step only outside a clear",
+        "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_syndrome.sv"],
+        "copies": [
+            ("gccd_rs_syndrome.sv", SYNDROME_EDITS_HEAD + [
+                ("        if (step_clear && step_valid) begin",
+                 "        if (MUTANT ? 1'b0 : step_clear && step_valid) begin"),
+            ]),
+        ],
+        "miter": "miter_top20.sv",
+        "defines": ["LANE_INPUTS"],
+        "equal": True,
+    },
+    # The module alone lets clear and a step meet, so this one must differ. It shows that a
+    # miter finds a real difference.
+    "top20_control": {
+        "change": "top mutant 20 at the ports of u_delta_syndromes5 with any inputs",
         "rtl": ["gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_rs_syndrome.sv"],
         "copies": [
             ("gccd_rs_syndrome.sv", SYNDROME_EDITS_HEAD + [
@@ -147,13 +221,13 @@ def edited_copy(name, edits, folder):
 
 
 def prove_shadow(spec, folder):
-    name, top, parameter, snippet, edits = spec["shadow"]
+    name, top, parameters, snippet, edits = spec["shadow"]
     text = (RTL / name).read_text()
     for old, new in spec.get("module_edits", []):
         if text.count(old) != 1:
             sys.exit(f"{name}: the text to change is not there once: {old!r}")
         text = text.replace(old, new)
-    shadow = (HERE / snippet).read_text()
+    shadow = (HERE / snippet).read_text() if snippet else ""
     for old, new in edits:
         if shadow.count(old) != 1:
             sys.exit(f"{snippet}: the text to change is not there once: {old!r}")
@@ -161,15 +235,21 @@ def prove_shadow(spec, folder):
     end = text.rindex("endmodule")
     (folder / name).write_text(text[:end] + shadow + "\n" + text[end:])
     sources = [str(RTL / rtl) for rtl in spec["rtl"]] + [str(folder / name)]
+    sources += [str(HERE / wrapper) for wrapper in spec.get("wrappers", [])]
+    options = " ".join(f"-G {parameter}" for parameter in parameters)
+    options += "".join(f" -D {define}" for define in spec.get("defines", []))
 
-    # k-induction after a base case from reset of the same depth, or PDR
+    # k-induction after a base case from reset of the same depth, or PDR. A proof across
+    # resets keeps the asynchronous ones, so that a reset can begin and end between edges.
     depth = f"depth {spec['depth']}\n" if "depth" in spec else ""
+    multiclock = "multiclock on\n" if spec.get("multiclock") else ""
+    clocking = "" if multiclock else "async2sync\n"
     (folder / "shadow.sby").write_text(
-        f"[options]\nmode prove\n{depth}"
+        f"[options]\nmode prove\n{depth}{multiclock}"
         f"[engines]\n{spec.get('engine', 'smtbmc yices')}\n"
         "[script]\n"
-        f"read_slang --top {top} -G {parameter} {' '.join(sources)}\n"
-        f"prep -top {top}\nasync2sync\n")
+        f"read_slang --top {top} {options} {' '.join(sources)}\n"
+        f"prep -top {top}\n{clocking}{spec.get('script', '')}")
     with open(folder / "sby.log", "w") as log:
         subprocess.run(["sby", "-f", "-d", str(folder / "run"), str(folder / "shadow.sby")],
                        stdout=log, stderr=subprocess.STDOUT, timeout=7200)
@@ -192,9 +272,10 @@ def prove(key, spec, build):
     sources.append(str(HERE / spec["miter"]))
     top = spec["miter"].removesuffix(".sv")
     aig = folder / "miter.aig"
+    defines = "".join(f" -D {define}" for define in spec.get("defines", []))
 
     # Miter as an AIG
-    script = (f"read_slang --top {top} {' '.join(sources)}; prep -top {top}; async2sync; flatten; "
+    script = (f"read_slang --top {top}{defines} {' '.join(sources)}; prep -top {top}; async2sync; flatten; "
               f"dffunmap; formalff -clk2ff; techmap; opt -fast; setundef -undriven -zero; aigmap; "
               f"write_aiger -zinit {aig}")
     with open(folder / "yosys.log", "w") as log:
