@@ -388,9 +388,9 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 
 # Every level from RTL to GDS, frozen and ECO, then the sign-off runs, lanes first, since each top
-# reads its lane's report, and the frozen and the ECO run of a level side by side. Then the
-# project's own checks on every layout. Each step runs even where an earlier one failed, and the
-# target fails if any did.
+# reads its lane's report, and one at a time: two lane runs side by side ran the machine's 47 GB
+# out of memory in their RTL checks. Then the project's own checks on every layout. Each step
+# runs even where an earlier one failed, and the target fails if any did.
 # SIGNOFF_OPTIONS passes options to every sign-off run, and SIGNOFF_OPTIONS_LEVEL to those of
 # one level (for instance SIGNOFF_OPTIONS_gccd=--record, since the top's power counts its lanes
 # from their whole runs, so its figures can only be recorded after them).
@@ -401,8 +401,9 @@ SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-fina
 signoff:
 	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png
 	@failed=0; \
-	$(MAKE) -j2 signoff-gccd_lane signoff-eco-gccd_lane -k || failed=1; \
-	$(MAKE) -j2 signoff-gccd signoff-eco-gccd -k || failed=1; \
+	for step in signoff-gccd_lane signoff-eco-gccd_lane signoff-gccd signoff-eco-gccd; do \
+	  $(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step && echo "PASS $$step" || { echo "FAIL $$step"; failed=1; }; \
 	done; \
