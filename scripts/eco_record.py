@@ -128,10 +128,9 @@ def main():
             "growth includes them.", ""]
 
     # Sign-off timing
-    out += ["Sign-off timing", "---------------", "",
-            "Worst slack in ns. Every endpoint met its check in each row with a positive slack, so the",
-            "total negative slack of each is 0.", ""]
+    out += ["Sign-off timing", "---------------", ""]
     rows = []
+    negative = False
     verdicts = []
     for level, label in LEVELS:
         for design, name in (("frozen", level), ("ECO", f"{level}_eco")):
@@ -144,7 +143,12 @@ def main():
                     setup = figure(figures, f"setup_slack_{mode}_{corner}_ns", path)
                     hold = figure(figures, f"hold_slack_{mode}_{corner}_ns", path)
                     cells += [f"{setup:+.3f}", f"{hold:+.3f}"]
+                    negative = negative or setup < 0 or hold < 0
                 rows.append(cells)
+    if negative:
+        out += ["Worst slack in ns. Some slack is negative; the sign-off reports give the total.", ""]
+    else:
+        out += ["Worst slack in ns. Every slack is positive, so every total negative slack is 0.", ""]
     out += [table(("level", "design", "mode", "setup slow", "hold slow", "setup fast", "hold fast"), rows), ""]
     out += ["Sign-off verdicts: " + ", ".join(f"{name} {verdict}" for name, verdict in verdicts) + ".", ""]
 
@@ -156,7 +160,7 @@ def main():
     for design, folder in (("frozen", build / "flat_timing"), ("ECO", build / "eco" / "flat_timing")):
         slow = flat_rows(folder / "gccd_func_slow.txt")
         fast = flat_rows(folder / "gccd_func_fast.txt")
-        rows.append((design, slow["all"][0], fast["all"][1],
+        rows.append((design, f"{float(slow['all'][0]):+.3f}", f"{float(fast['all'][1]):+.3f}",
                      worst(slow, r"u_lane\d -> u_lane", 0), worst(fast, r"u_lane\d -> u_lane", 1),
                      worst(slow, r"top -> ", 0), worst(fast, r"top -> ", 1),
                      worst(slow, r"u_lane\d -> top", 0), worst(fast, r"u_lane\d -> top", 1)))
@@ -167,7 +171,9 @@ def main():
     out += ["Longest nets", "------------", "",
             "The ten longest signal nets of each level and the worst setup slack through each, slow",
             "corner, func mode, from ``make margins`` and ``make margins-eco``. The ECO keeps the",
-            "routes of untouched nets, so the same nets lead the list and show the capacitance penalty.", ""]
+            "routes of untouched nets, so the same nets lead the list and show the capacitance penalty.",
+            "A net shown as untimed carries scan_en, test_mode, scan_in or a tie, which func mode holds",
+            "constant or leaves unchecked.", ""]
     for level, label in LEVELS:
         frozen = long_nets(build / "margins" / f"{level}.txt")
         eco = {net[0]: net for net in long_nets(build / "margins" / "eco" / f"{level}.txt")}
