@@ -1022,22 +1022,22 @@ Each bench run is chosen with a plusarg (+test=NAME):
        errors in the S5 vector, and blocks that give columns two list
        entries), taken by the lanes in turn. The error lines step by 37 from a
        random start, so that the outer errors move over every line index.
-       Seeds 13 and 14 give every lane every kind.
+       Seed 14 gives lane 1 the outer RS correction whose Chien search
+       top mutant 30 breaks.
    * - top
      - test_mode
      - resets with test_mode high, where the synchronizers are bypassed, so
        apb_pready rises with presetn and det_ready at the third clk edge
    * - top
-     - reset_release
-     - reads timed from the release of a reset. STATUS must read 0 at the
-       second pclk edge after rst_n and 1 at the fifth. A codeword whose last
-       beat is taken just after presetn must not show in CODEWORDS_IN at the
-       fifth pclk edge, and must show by the seventeenth.
-   * - top
      - dispatch
      - five codewords one at a time into an idle block, which go to lanes 0,
        1, 2, 3 and 0. Each must leave 8 cycles later from lane 0 or 3 than
-       from lane 1 or 2.
+       from lane 1 or 2. Then reads timed from the release of a reset:
+       STATUS must read 0 at the second pclk edge after rst_n and 1 at the
+       fifth, and a codeword whose last beat is taken just after presetn must
+       not show in CODEWORDS_IN at the fifth pclk edge, and must show by the
+       seventeenth. The sign-off command allows a bench 12 runs, so the two
+       share one.
 
 Test vectors
 ------------
@@ -1175,7 +1175,7 @@ frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
        syndromes that are already 0.
    * - top 16
      - the crossing copy of a reset released one pclk edge early
-     - the reset_release run. After presetn the APB end of the event
+     - the dispatch run, its reads after a reset. After presetn the APB end of the event
        crossing leaves reset one pclk edge sooner, so a codeword taken just
        after the release reaches CODEWORDS_IN at the fourth pclk edge instead
        of the fifth, which *Homburg-GCCD interface*, section Resets, rules

@@ -1201,8 +1201,10 @@ module gccd_tb;
       "random": run_random();
       "lanes": run_lanes(16);
       "test_mode": run_test_mode();
-      "reset_release": run_reset_release();
-      "dispatch": run_dispatch();
+      "dispatch": begin
+        run_dispatch();
+        run_reset_release();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
