@@ -11,8 +11,8 @@ top region. The chip sees only the pins and supply straps of ``gccd``. The
 lanes, their hops and their supply joins are inside its GDS.
 
 The block is delivered twice: the frozen design, and the kit-update ECO of
-it. The figures of the release run are still to be filled in where this note
-is marked RELEASE.
+it. The figures come from run r06, the clean-checkout sign-off of commit
+7dcfa48.
 
 
 Outline and pins
@@ -21,7 +21,7 @@ Outline and pins
 Both designs have the same outline, pins and SRAM placement, because the ECO
 keeps them. The floorplan scripts place every pin, and ``make check`` holds
 each placed level to these sides. The positions below were read from the final
-DEFs of run r05. |RELEASE: the same positions in the hand-off DEFs|
+DEFs of run r05. The final DEFs of run r06 (commit 7dcfa48) have them in the same places for both designs: 85 pins from 3425.28 to 3505.92 um on the south edge and 188 from 3375.36 to 3554.88 um on the north edge.
 
 .. list-table:: Pins of ``gccd`` (6931.20 x 1540.14 um)
    :header-rows: 1
@@ -133,16 +133,16 @@ the TopMetal1 pins is outside these shares.
      - ECO
    * - ``gccd_lane``
      - 1% (10.8 mV at 1.08 V)
-     - |RELEASE: lane drop, frozen|
-     - |RELEASE: lane drop, ECO|
+     - 0.039%
+     - 0.040%
    * - ``gccd``
      - 1% (10.8 mV at 1.08 V)
-     - |RELEASE: top drop, frozen|
-     - |RELEASE: top drop, ECO|
+     - 0.38%
+     - 0.40%
 
 The top's drop counts the lanes' power only as their views give it. At the
 top bench's workload the block draws
-|RELEASE: power at 6.45 ns, lanes included, frozen and ECO|.
+255.4 mW in the frozen design and 263.3 mW in the ECO (sign-off power, run r06).
 
 
 Clocks
@@ -188,20 +188,20 @@ block's mean register may take 2.6 ns from its clock edge to the det_* pins.
      - ECO (ns)
    * - clk
      - slow
-     - |RELEASE: clk mean arrival, slow, frozen|
-     - |RELEASE: clk mean arrival, slow, ECO|
+     - 3.145
+     - 3.295
    * - clk
      - fast
-     - |RELEASE: clk mean arrival, fast, frozen|
-     - |RELEASE: clk mean arrival, fast, ECO|
+     - 1.354
+     - 1.418
    * - pclk
      - slow
-     - |RELEASE: pclk mean arrival, slow, frozen|
-     - |RELEASE: pclk mean arrival, slow, ECO|
+     - 0.685
+     - 0.716
    * - pclk
      - fast
-     - |RELEASE: pclk mean arrival, fast, frozen|
-     - |RELEASE: pclk mean arrival, fast, ECO|
+     - 0.289
+     - 0.301
 
 
 Port budgets
@@ -312,15 +312,15 @@ each chain therefore appears once scan_en is 1 again.
    * - scan_in[4n+3:4n], scan_out[4n+3:4n]
      - lane n
      - clk
-     - |RELEASE: lane chain lengths|
+     - 3,365 or 3,366
    * - scan_in[16], scan_out[16]
      - the top's clk flops
      - clk
-     - |RELEASE: top clk chain length|
+     - 1,984
    * - scan_in[17], scan_out[17]
      - the top's pclk flops
      - pclk
-     - |RELEASE: top pclk chain length|
+     - 203
 
 The clock gates take scan_en as their test enable. test_mode bypasses the reset
 synchronizers at the top and has no load inside a lane.
@@ -352,20 +352,20 @@ Metal5. Its views therefore belong with the updated kit.
      - Verdict
    * - ``frozen/gccd_lane``
      - ``signoff/gccd_lane.toml``
-     - |RELEASE: commit of the frozen layouts|
-     - |RELEASE: lane verdict, frozen|
+     - 7dcfa48
+     - PASS, no release run
    * - ``frozen/gccd``
      - ``signoff/gccd.toml``
-     - |RELEASE: commit of the frozen layouts|
-     - |RELEASE: top verdict, frozen|
+     - 7dcfa48
+     - PASS, release PASS
    * - ``eco/gccd_lane``
      - ``signoff/gccd_lane_eco.toml``
-     - |RELEASE: commit of the ECO layouts|
-     - |RELEASE: lane verdict, ECO|
+     - 7dcfa48
+     - PASS, no release run
    * - ``eco/gccd``
      - ``signoff/gccd_eco.toml``
-     - |RELEASE: commit of the ECO layouts|
-     - |RELEASE: top verdict, ECO|
+     - 7dcfa48
+     - PASS, no release run
 
 .. list-table:: Timing of the hand-off views
    :header-rows: 1
@@ -374,17 +374,17 @@ Metal5. Its views therefore belong with the updated kit.
      - Frozen
      - ECO
    * - setup slack, func, slow (ns)
-     - |RELEASE: frozen setup slack, lane and top|
-     - |RELEASE: ECO setup slack, lane and top|
+     - +0.487 and +0.453
+     - +0.352 and +0.359
    * - hold slack, fast (ns)
-     - |RELEASE: frozen hold slack, lane and top|
-     - |RELEASE: ECO hold slack, lane and top|
+     - +0.096 and +0.075
+     - +0.083 and +0.042
    * - setup slack, shift, slow (ns)
-     - |RELEASE: frozen shift slack, lane and top|
-     - |RELEASE: ECO shift slack, lane and top|
+     - +28.20 and +24.36
+     - +28.03 and +23.94
    * - flat timing across the strip, func, setup slow / hold fast (ns)
-     - |RELEASE: frozen flat timing|
-     - |RELEASE: ECO flat timing|
+     - +0.473 / +0.031
+     - +0.459 / +0.018
 
 The LEF and Liberty of ``gccd`` are abstracts written from its signed-off
 database. Sign-off checks the lane's abstracts as macros of the top, but no run
@@ -400,4 +400,4 @@ Left to the chip
   antenna check does not see nets that cross a hardened block's edge.
 * The kit's extra DRC rules at the top level. The top's sign-off
   configuration runs the kit's main rules and leaves the extra rules to the
-  lane's own runs. |RELEASE: DRC rule sets of the four release runs|
+  lane's own runs. In run r06 the lanes' whole runs ran the main and the extra rules, the tops' the main rules, and every release run the main rules alone, as the sign-off command does above 10,000 cells.

@@ -157,3 +157,47 @@ layouts, and the file's history in the repository holds the earlier ones.
      - 0
      - 10,675,018 die
      - r05_wire_estimates
+   * - release-1
+     - 7dcfa48
+     - lane, D = 1
+     - final (GDS), whole sign-off run
+     - +0.483
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 1,456,563 (cells and SRAMs, 68%)
+     - r06_release
+   * - release-1
+     - 7dcfa48
+     - top, D = 1
+     - final (GDS), whole sign-off run
+     - +0.473
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 10,675,018 die
+     - r06_release
+   * - release-1 ECO
+     - 7dcfa48
+     - lane, D = 1, kit update
+     - ECO, final (GDS), whole sign-off run
+     - +0.479
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,492,008 (cells and SRAMs, 70%)
+     - r06_release
+   * - release-1 ECO
+     - 7dcfa48
+     - top, D = 1, kit update
+     - ECO, final (GDS), whole sign-off run
+     - +0.459
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 10,675,018 die
+     - r06_release

@@ -9,7 +9,7 @@ gccd,exceptions,10
 gccd,hold_slack_ns,0.074688
 gccd,max_delays_ns,66.45
 gccd,period_ns,6.45
-gccd,power_mw,23.7284
+gccd,power_mw,255.425
 gccd,setup_slack_ns,0.45272
 gccd,synth_cells,6711
 gccd,timed_endpoints,12460
@@ -24,6 +24,7 @@ gccd_eco,exceptions,10
 gccd_eco,hold_slack_ns,0.041544
 gccd_eco,max_delays_ns,66.45
 gccd_eco,period_ns,6.45
+gccd_eco,power_mw,263.328
 gccd_eco,setup_slack_ns,0.359164
 gccd_eco,synth_cells,6711
 gccd_eco,timed_endpoints,12460

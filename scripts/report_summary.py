@@ -32,8 +32,12 @@ def main():
         seconds = check.get("seconds", 0.0) or 0.0
         total = max(total, seconds)
         status = check["status"].upper()
+        notes = "; ".join(check.get("notes", []))
+        if name == "lock" and not items:
+            # The clean checkout has no lock folder beside it; the working checkout's lock check passes.
+            notes = "no lock folder beside the clean checkout, so nothing was compared"
         text = f"{status:6s}{name:13s}{passed} of {len(items)} items passed, {seconds:.0f} s" if items else \
-            f"{status:6s}{name:13s}{'; '.join(check.get('notes', []))}"
+            f"{status:6s}{name:13s}{notes}"
         lines.append(text.rstrip())
         for item in items:
             if item.get("status") not in ("pass", None):

@@ -10,122 +10,177 @@ passes that alternate between rows and columns. Finished codewords leave in arri
 lane is hardened once and placed four times, so the design has two levels, `gccd_lane` and
 `gccd`.
 
-The specification is `doc/specification.rst`.
+![The routed strip after the kit-update ECO: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3](doc/gccd_eco_routed.png)
+
+This is release 1.0. A clean checkout of commit 7dcfa48 ran `make signoff` (run r06): it
+rebuilt the frozen design and the kit-update ECO of both levels to GDS in 7 minutes. Its
+sign-off runs then ran the machine out of memory with two lane runs side by side, so the four
+whole sign-off runs were made one lane run at a time on that build, with the commands that
+`make signoff` uses (now also its order), at commits 7dcfa48 to 4c974c0, which change no layout
+input. They gave SIGNOFF PASS for the lane, SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane and SIGNOFF PASS for the ECO top. `signoff run --release` gave SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane; the release runs of the lane, the ECO top had not finished when this was written (Known limits). The project's own
+checks passed on all four layouts (21 of 21 passed). The specification is
+`doc/specification.rst`, the notes for chip integration `doc/integration.rst`, and the record of
+the ECO `doc/eco_record.rst`. The pictures are drawn by `flow/picture.tcl` (`make picture`) from
+the final DEFs of run r06: `doc/gccd_routed.png` is the frozen strip, and
+`doc/gccd_lane_routed.png` the routed lane, with its four bank SRAMs in the corners, its hop pins
+on the west and east edges and its global pins on the north edge.
 
 ## Building and testing
 
 The tools must be on the path: the sign-off command `signoff`, OpenROAD, the synthesis, layout,
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists with their
-versions, and the IHP SG13G2 PDK under `$PDK_ROOT`. Python 3 with NumPy runs the reference model.
-Everything is built under `build/`.
+versions, Yosys and SymbiYosys for `make prove-mutants`, and the IHP SG13G2 PDK under
+`$PDK_ROOT`. Python 3 with NumPy runs the reference model. Everything is built under `build/`.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: the checks that CI runs, listed below |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases/` |
-| `make bench` | runs the lane and top benches in the simulator |
-| `make unit` | runs the unit benches in `tb/unit/` in the simulator |
+| `make bench`, `make unit` | the lane and top benches, and the unit benches in `tb/unit/`, in the simulator |
 | `make synth` | synthesizes the lane, then the top |
 | `make floorplan`, `make pdn`, `make place` | the layout stages of both levels, the lane first |
 | `make final-LEVEL` | the clock tree, routing, fill and GDS of one level |
 | `make abstract` | the lane's LEF and Liberty views at the slow, typical and fast corners |
+| `make kit-update` | derives the updated kit into `build/eco/kit_update` (`eco/kit_update.py`) |
+| `make eco`, `make eco-LEVEL` | the kit-update ECO of both levels or one, on the frozen routed databases, into `build/eco/` |
+| `make banned` | no banned cell in either ECO layout, and every SRAM and lane where the frozen layout has it |
 | `make picture` | pictures of the placed and the routed layout of each level |
 | `make early` | `signoff run --early` on each placed level |
-| `make check` | the floorplan and scan check of each placed level (`scripts/check_floorplan.py`) |
-| `make xcheck-LEVEL`, `make scan-LEVEL` | the four-state reset check and the scan shift check (`tests/`) |
-| `make equiv` | proves each synthesized netlist equal to its RTL |
-| `make equiv-final` | proves each final netlist, with scan and the clock tree, equal to its RTL |
-| `make flat-timing` | times the whole decoder flat, every lane from its own netlist and parasitics, at the slow and fast corners in both modes |
-| `make clock-tree` | insertion delay and skew of each level's tree, and between neighbouring lanes |
+| `make check`, `make check-eco-LEVEL` | the floorplan and scan check of each placed level, and of each routed ECO layout |
+| `make xcheck-LEVEL`, `make scan-LEVEL`, `make scan-eco-LEVEL` | the four-state reset check and the scan shift check (`tests/`) |
+| `make equiv`, `make equiv-final`, `make equiv-eco` | proofs that the synthesized, the final and the ECO netlists equal their RTL |
+| `make flat-timing`, `make flat-timing-eco` | the whole decoder timed flat, every lane from its own netlist and parasitics, frozen and ECO |
+| `make clock-tree`, `make clock-tree-eco` | insertion delay and skew of each level's tree, and between neighbouring lanes |
+| `make margins`, `make margins-eco` | worst setup slack by group of paths and the ten longest nets of each level |
 | `make coverage`, `make mutants` | the sign-off command's coverage and mutant checks on both benches |
-| `make signoff` | every level to GDS, then the whole sign-off run, lane first, then flat timing and the tree check |
+| `make prove-mutants` | proofs that surviving mutants change nothing at the ports (`tb/formal/`) |
+| `make signoff` | both designs of both levels to GDS, the four sign-off runs, then every own check |
+| `make handoff` | the hand-off views of both designs of both levels under `build/handoff/` |
 
-Each target also exists for one level, as in `make place-gccd_lane` or `make early-gccd`. A stage
-is redone only when the content of its inputs changes, and `THREADS` (4 by default) sets the
-threads of each tool.
+Most targets also exist for one level, as in `make place-gccd_lane` or `make early-gccd`. A
+stage is redone only when the content of its inputs changes, and `THREADS` (4 by default) sets
+the threads of each tool. The frozen design's RTL, constraints and layout scripts are those of
+the frozen database; the ECO is `eco/eco.tcl` on that database, and needs no RTL or test change,
+so `eco/` holds no patch.
 
 `make ci` runs these steps, each one even where an earlier one failed:
 
 1. The sign-off command's lock, design and bench checks on both levels, and the four-state
    reset check of both levels.
 2. The proof that the lane's synthesized netlist equals its RTL.
-3. The lane's flow at full size through detailed routing, with `signoff run --early` on its
-   placed DEF, the floorplan check and the scan shift check.
+3. The lane's flow at full size through fill and GDS, with `signoff run --early` on its placed
+   DEF, the floorplan check and the scan shift check.
 4. The lane's abstract, then steps 2 and 3 for the top.
 5. The proofs that both final netlists equal their RTL, flat timing and the clock tree check.
-6. The sign-off command's coverage and mutant checks on both levels.
+6. The lane's ECO, its banned-cell, floorplan and scan checks and the proof of its netlist, the
+   ECO lane's abstract, the same for the top's ECO, and flat timing and the tree check of the
+   ECO layouts.
+7. The sign-off command's coverage and mutant checks on both levels.
 
-A layout stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and
-from routing on also on an unrouted net, a router DRC violation or negative slack. The early
-sign-off run fails on a constraint that matches nothing. A known miss stands in
-`signoff/pending` with its figure until it is closed. The sign-off command reads its own rows
-there, and a row keyed by a step's name (such as `clock-tree`) keeps that step from failing CI.
-
-## Layout
-
-![The routed strip: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3](doc/gccd_routed.png)
-
-![The routed lane: four bank SRAMs in the corners, pins on the north and south edges](doc/gccd_lane_routed.png)
-
-The pictures are drawn by `flow/picture.tcl` (`make picture`) from the final DEF of each level,
-on the layouts of commit a3c2e29. `doc/gccd_placed.png` is the placed strip of commit 5b3058d.
+A layout stage fails on an unconstrained endpoint (except at the top from the clock tree on,
+where unread APB data bits count as such and the sign-off command judges every endpoint), an
+illegal macro or an unconnected supply, and from routing on also on an unrouted net, a router
+DRC violation or negative slack. The early sign-off run fails on a constraint that matches
+nothing. A known miss stands in `signoff/pending` with its figure until it is closed, and a row
+keyed by a step's name keeps that step from failing CI. CI leaves to `make signoff` the four
+whole sign-off runs (DRC, LVS, IR drop, power, gate-level simulation and the rest), the
+pictures, the margins and the hand-off views; `make prove-mutants` runs outside both.
 
 ## Targets
 
-The RTL is frozen at commit 0b70900 (specification, section RTL freeze). The figures come from
-the layouts of commit a3c2e29: the whole sign-off runs of the lane and then the top
-(`signoff run signoff/LEVEL.toml`, as `make signoff` runs them), flat timing
-(`make flat-timing`) and the tree check (`make clock-tree`). Sign-off times setup at the slow
-corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C), with its own extraction and 5%
-derate. Run r05 in `runs/` has the details, and r04 those of the layouts before it.
+The RTL is frozen at commit 0b70900 (specification, section RTL freeze). Every figure below
+comes from run r06, the clean-checkout `make signoff` of commit 7dcfa48: the whole sign-off
+runs (`signoff run signoff/NAME.toml`), flat timing and the tree check. Sign-off times setup at
+the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C), with its own
+extraction and 5% derate. The ECO design is timed with the updated kit: its Liberty, and 12%
+more wire capacitance on Metal1 to Metal5. `runs/r06_release.rst` has the details.
 
-| Requirement | Target | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, slow corner | 155 MHz (6.45 ns) | lane setup slack +0.487 ns, top +0.535 ns, flat +0.476 ns | sign-off r05, flat timing r05 |
-| Hold, 50 ps uncertainty | no violation | lane +0.086 ns, top +0.076 ns, flat +0.066 ns | sign-off r05, flat timing r05 |
-| APB clock | 50 MHz (20 ns), asynchronous | met in both modes, crossings check passes | top sign-off r05 |
-| Scan shift clock | 25 MHz (40 ns) | shift setup slack lane +28.25 ns, top +25.74 ns, flat +24.35 ns | sign-off r05, flat timing r05 |
-| Modes | func and shift | both timed at slow, typical and fast | sign-off r05 |
-| Full scan, clock gates in every lane | every flop on a chain | lane 13,462 of 13,462 flops on 4 chains, 279 clock gates; shift check passes at both levels | `make scan-gccd_lane`, `make scan-gccd` |
-| Port budgets | detector 2.6 ns, decoded stream 2.9 ns, APB 9 ns | met, sign-off sdc and slack checks pass | top sign-off r05 |
-| Lane hops (design review R10) | every hop met flat | worst hop between lanes setup +4.336 ns, hold +0.288 ns; top to lane +0.888 ns (reset release) and +0.199 ns; lanes' port registers 0.128 ns apart | flat timing r05 |
-| Clock trees | the project's goals: 0.15 ns within a level, 0.25 ns between neighbouring lanes' port registers | lane 0.114 ns, top's own registers 0.089 ns (slow corner); 0.128 ns | `make clock-tree` r05 |
-| Decoder units | D from 1 to 4 | D = 1, nearest the 29,000-cell estimate | synth-4, r01 |
-| Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | lane sign-off bench |
-| Sustained codeword interval | (lane-limited at D = 1) | 580 cycles | top sign-off bench |
-| Lane size | about 29,000 cells and four SRAMs | 41,508 cells, 13,462 registers | lane sign-off size |
-| Top size | about 18,000 own cells and eight SRAMs | 6,705 own cells | top sign-off size |
-| Lane utilization | 62% | 62.0% at floorplan, 68.2% routed | place-3, lane sign-off r05 |
-| Outline | strip about 4.5:1, set at RTL freeze | 6931.20 x 1540.14 um (4.50:1), die_area_um2 10,675,018; lane 1442.40 x 1498.56 um | top sign-off placement and goals |
-| Channels between lanes | at most 50 um | 40.32 um | `make check` |
-| Pin sides | detector mid-south, decoded stream and APB mid-north, none on short edges | as required | `make check` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 wire; routing top layer Metal5 | sign-off routing, `make check` |
-| Static IR drop | 2% per rail (1% lane, 1% top) | lane 0.040%, top 0.34% (lanes' power from their views) | sign-off ir r05 |
-| DRC, LVS | no violation, no waiver | lane 0 markers of 862 rules, LVS clean; top 0 markers of 590 main rules (extra rules left to the lane as at a release), LVS clean; density not checked | sign-off r05 |
-| Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.6% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
-| Equivalence | final netlists equal to the RTL | both proved | `make equiv-final`, sign-off rtl |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (30 checks), top PASS (31 checks) | r05, `runs/reports/` |
+| Requirement | Target | Frozen design | ECO design | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, slow corner | 155 MHz (6.45 ns) | setup slack lane +0.487 ns, top +0.453 ns, flat +0.473 ns | lane +0.352 ns, top +0.359 ns, flat +0.459 ns | sign-off, flat timing r06 |
+| Hold, 50 ps uncertainty | no violation | lane +0.096 ns, top +0.075 ns, flat +0.031 ns | lane +0.083 ns, top +0.042 ns, flat +0.018 ns | sign-off, flat timing r06 |
+| APB clock | 50 MHz (20 ns), asynchronous | met in both modes, crossings check passes | the same | top sign-off r06 |
+| Scan shift clock | 25 MHz (40 ns) | shift setup slack lane +28.20 ns, top +24.36 ns | lane +28.03 ns, top +23.94 ns | sign-off r06 |
+| Modes | func and shift | both timed at slow, typical and fast | the same, with the updated kit | sign-off r06 |
+| Full scan, clock gates in every lane | every flop on a chain | lane 13,462 flops on 4 chains, 279 clock gates; every scan_out gated by scan_en; shift check passes | the same chains; shift check passes | `make scan-LEVEL`, `make scan-eco-LEVEL` r06 |
+| Port budgets | detector 2.6 ns, decoded stream 2.9 ns, APB 9 ns | met, sdc and slack checks pass | met | top sign-off r06 |
+| Lane hops (design review R10) | every hop met flat | worst hop between lanes setup +4.314 ns, hold +0.274 ns; top to lane +0.823 ns / +0.277 ns | +4.387 / +0.284 ns; +0.792 / +0.296 ns | flat timing r06 |
+| Clock trees | the project's goals: 0.15 ns within a level, 0.25 ns between neighbouring lanes' port registers | lane 0.132 ns, top's own 0.125 ns; 0.139 ns | lane 0.131 ns, top's own 0.142 ns; 0.163 ns | `make clock-tree`, `make clock-tree-eco` r06 |
+| Decoder units | D from 1 to 4 | D = 1, nearest the 29,000-cell estimate | the same | synth-4, r01 |
+| Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | the same RTL | lane sign-off bench r06 |
+| Sustained codeword interval | at most 3,424 / 4 = 856 cycles | 580 cycles, every lane takes codewords | the same RTL | top sign-off bench and goal r06 |
+| Lane size | about 29,000 cells and four SRAMs | 41,508 cells after synthesis, 13,462 registers | 63,215 placed cells | sign-off size r06 |
+| Top size | about 18,000 own cells and eight SRAMs | 6,711 own cells after synthesis | 15,927 placed own cells | sign-off size r06 |
+| Lane utilization | 62% | 62.0% at floorplan, 68.3% routed | 69.9% (the ECO's own bound 72%) | place-3; sign-off placement r06 |
+| Outline | strip about 4.5:1, set at RTL freeze | 6931.20 x 1540.14 um (4.50:1), die_area_um2 10,675,018; lane 1442.40 x 1498.56 um | unchanged (frozen check: outline, pins, pin order) | sign-off placement, goals, frozen r06 |
+| Channels between lanes | at most 50 um | 40.32 um | unchanged, lanes and SRAMs in place | `make check`, `make banned` |
+| Pin sides | detector mid-south, decoded stream and APB mid-north, none on short edges | as required | unchanged | `make check`, `make check-eco-LEVEL` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 wire | the same | sign-off routing, own checks r06 |
+| Static IR drop | 2% per rail (1% lane, 1% top) | lane 0.039%, top 0.375% | lane 0.040%, top 0.405% | sign-off ir r06 |
+| Power at 6.45 ns (top bench workload) | none | lane 57.9 mW, strip 255.4 mW with lanes | lane 59.7 mW, strip 263.3 mW | sign-off power r06 |
+| DRC, LVS | no violation, no waiver | 0 markers (lane: main and extra rules; top: main rules), LVS clean | the same | sign-off r06 |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.3% | the same RTL and benches | sign-off coverage r06 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 29 of 30 and 16 of 20 | the same | sign-off mutants r06 |
+| Equivalence | final netlists equal to the RTL | both proved | both ECO netlists proved | `make equiv-final`, `make equiv-eco`, sign-off equiv and rtl r06 |
+| Late kit update | no banned instance, every target with the new capacitance | n/a | 0 banned instances at both levels | `make banned` r06 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS | r06 |
+| Release | `signoff run --release` | lane not finished, top PASS | lane PASS, top not finished | r06 |
 
-Both levels are signed off on the layouts of commit a3c2e29: the lane's whole run gave SIGNOFF
-PASS with 30 checks, then the top's with 31, the lanes' level check included. The top's DRC ran
-the kit's main rules and left the extra rules to the lane's own run, as a release run does above
-10,000 cells, and neither level's DRC checked metal density, since the block carries no metal
-fill. No item is open in `signoff/pending`. Run r05 gives the sign-off runs and an antenna probe
-beside them, and run r04 what the first sign-off runs found.
+## The kit-update ECO
+
+After freeze, a kit release banned the delay gates, the single-drive XOR2, XNOR2 and 2:1 mux
+and the largest buffer, and raised wire capacitance on Metal1 to Metal5 by 12%.
+`eco/kit_update.py` derives that kit from the installed one into `build/eco/kit_update` at
+build time (Liberty of each corner with the seven cells `dont_use`, layer values and
+extraction rules with the capacitance scaled); the installed kit is left as it is and no kit
+file is committed. `eco/eco.tcl` then takes each level's frozen routed database through the
+ECO: every banned instance swapped for allowed cells, the changed cells legalized with the
+rest, the SRAMs, lanes, pins and clock tree held, incremental routing, and repair with the new
+capacitance. The top's ECO uses the ECO lane's views, whose LEF equals the frozen lane's but
+for the pins' antenna figures (checked by diff in `make eco`).
+
+| Level | Swaps | Cell area, frozen to ECO |
+| --- | --- | --- |
+| lane | 6,298 xnor2_1, 1,614 xor2_1, 358 dlygate4sd3_1, 251 dlygate4sd2_1, 130 mux2_1, 23 dlygate4sd1_1, 2 buf_16 | 1,456,563 to 1,492,008 um2 (+2.43%, with the repairs' buffers) |
+| top | 586 dlygate4sd3_1, 99 xnor2_1, 92 dlygate4sd2_1, 83 xor2_1, 35 dlygate4sd1_1, 2 mux2_1 | 9,271,169 to 9,288,557 um2 (+0.19%, with the repairs' buffers) |
+
+`doc/eco_record.rst` gives the swaps by type and the timing before and after, and
+`signoff/gccd_lane_eco.toml` and `signoff/gccd_eco.toml` sign the ECO off against the same
+locked limits, with the updated kit's corners, a `[frozen]` table (ports, pins, pin order,
+outline and clock tree kept) and the ECO's own goals (setup slack at least 0.2 ns; the lane's
+utilization at most 72%). The hand-off views of both designs are built by `make handoff`, and
+`doc/integration.rst` says which view belongs to which sign-off run.
 
 ## Known limits of the checks
 
-- Neither level's DRC checked metal density, since the block carries no fill, and the top's DRC
-  ran the kit's main rules only; the lane's ran the extra rules too.
-- The sign-off command's RTL match of the lane rests for 8 of its 41,298 compare points on 20,000
-  random cycles, not on proof; `make equiv-final` proves both final netlists equal to their RTL.
-- The func-mode setup exception to `scan_out` rests on the interface rule alone (specification,
-  section Exceptions).
-- The surviving mutants (lane 1 of 30 and 3 of 20 in control, top 4 of 30 and 2 of 20) are the
-  same in runs r04 and r05. Run r04 gives a reason, not a proof, for each but one: the top's
-  survivor 30, a bit of one GF(2^8) product in lane 1's RS Chien search
-  (`rtl/gccd_gf_pkg.sv`), has neither a written reason nor a test that catches it yet: a trial
-  with two more `lanes` runs of the top bench (seeds 9 and 10, not kept) did not catch it.
-- The antenna probe of run r05, which found no marker, ran a changed copy of the kit's deck by
-  hand; that copy is not in the repository.
+- Neither level's DRC checked metal density, since the block carries no fill. The top's DRC runs
+  the kit's main rules only; the lane's whole runs add the extra rules, and the release runs,
+  above 10,000 cells, run the main rules alone.
+- The sign-off command's RTL match of the frozen lane rests for 8 of its 41,298 compare points
+  (`drain_s1` and five more) on 64 random runs of 20,000 cycles, not on proof (run r06);
+  `make equiv-final` and `make equiv-eco` prove every final netlist equal to its RTL.
+- Mutants. The sign-off command's mutant check still lists its own survivors, since its
+  proof gives up after about a minute. Of the survivors of run r05, top 16, 18 and 30 are now
+  caught by the top bench (runs `dispatch` and `lanes +seed=14`); lane 18, 90 and 100 and top 99
+  and 100 are proved to change nothing at the ports (`make prove-mutants`, 12 passed, 0
+  failed). Two stay open: top 20 is proved at its own module's ports, but the lane property it
+  rests on (a syndrome clear and a correction step never meet) is not proved, and for lane 97
+  only the count behind its reason is proved (a decode at level L finds at most L errors).
+  Run r06's top check has two new control survivors, 97 and 103 (the column lists of lane 1),
+  which the second `lanes` run of r05 caught: the sign-off command allows a bench 12 runs, and
+  the `lanes` run keeps one seed. The top's control figure fell from 18 to 16 of 20, above the
+  bar of 14. Specification, section Mutants, gives each one.
+- On the ECO layouts the sign-off command read the worst lane path 0.27 ns slower than the
+  flow's extraction at the same scale, so the ECO's last repair keeps 0.45 ns in hand. Flat
+  timing and `make margins` use the flow's nominal extraction, without sign-off's 12% at the
+  slow corner, so their setup figures read higher than sign-off's.
+- The ECO lane's LEF differs from the frozen lane's in the pins' antenna figures only; the
+  top's ECO reads the new figures.
+- No run checks the top's own hand-off LEF and Liberty against its layout. The hand-off SPEF at
+  the slow and fast corners is the nominal extraction with its capacitance unit scaled as
+  sign-off scales it (1.12 and 0.88).
+- Release runs: in run r06 `signoff run --release` passed on the frozen top and the ECO lane.
+  The frozen lane's and the ECO top's release runs were started last and had not finished when
+  this release was written; their whole runs passed. With one lane run at a time the session's
+  time did not reach them earlier (`runs/r06_release.rst`). The ECO lane's DRC ran the kit's
+  main rules only, as a release run does; the frozen lane's ran the extra rules too.
