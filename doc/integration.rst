@@ -353,7 +353,7 @@ Metal5. Its views therefore belong with the updated kit.
    * - ``frozen/gccd_lane``
      - ``signoff/gccd_lane.toml``
      - 7dcfa48
-     - PASS, no release run
+     - PASS, release run not finished
    * - ``frozen/gccd``
      - ``signoff/gccd.toml``
      - 7dcfa48
@@ -361,11 +361,11 @@ Metal5. Its views therefore belong with the updated kit.
    * - ``eco/gccd_lane``
      - ``signoff/gccd_lane_eco.toml``
      - 7dcfa48
-     - PASS, no release run
+     - PASS, release PASS
    * - ``eco/gccd``
      - ``signoff/gccd_eco.toml``
      - 7dcfa48
-     - PASS, no release run
+     - PASS, release PASS
 
 .. list-table:: Timing of the hand-off views
    :header-rows: 1

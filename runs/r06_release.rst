@@ -145,13 +145,12 @@ and the pictures in 7 minutes (THREADS=4). Its sign-off runs then went as follow
   command as ``make signoff`` uses, with at most one lane run at a time: the ECO lane,
   the top with ``--record`` (the top's power counts its lanes from their whole runs, so
   its figures can only be recorded after them), the ECO top with ``--record``, and the
-  release runs of the frozen top (SIGNOFF PASS) and the ECO lane (SIGNOFF PASS). Two of
+  release runs of the frozen top, the ECO lane and the ECO top (each SIGNOFF PASS). Two of
   them had to start again: the first top run's design check failed on 14 bench runs
   (at most 12; fixed in commit 8168d25), and the first hand-started ECO lane run was
   killed by the kernel for memory (its main process held 18.6 GB) while the top's RTL
   check ran beside it; its second run, with the kit's main DRC rules (commit 4c974c0),
-  ran with only top runs beside it. The release runs of the frozen lane and the ECO top
-  were started last. ``make signoff`` now runs the four runs one after the other
+  ran with only top runs beside it. The frozen lane's release run was started last. ``make signoff`` now runs the four runs one after the other
   (commit 53d7359).
 * The project's own checks ran on the same build: 21 of 21 passed (check-gccd_lane, check-gccd, scan-gccd_lane, scan-gccd, equiv-final-gccd_lane, equiv-final-gccd, flat-timing, clock-tree, banned-gccd_lane, banned-gccd, check-eco-gccd_lane, check-eco-gccd, scan-eco-gccd_lane, scan-eco-gccd, equiv-eco-gccd_lane, equiv-eco-gccd, flat-timing-eco, clock-tree-eco, margins, margins-eco, handoff).
 
@@ -224,7 +223,7 @@ Sign-off figures
      - PASS
      - not run
      - PASS
-     - not finished
+     - PASS
 
 The excerpts are in ``reports/``: ``signoff_NAME_r06.txt`` for each whole run and
 ``signoff_NAME_r06_release.txt`` for each release run (``scripts/report_summary.py``),
@@ -327,7 +326,7 @@ positive slack (``reports/margins_eco_*.txt``, ``doc/eco_record.rst``).
 What was not run or stays open
 ------------------------------
 
-* Release runs. ``signoff run --release`` ran on the frozen top (SIGNOFF PASS) and the ECO lane (SIGNOFF PASS). The release runs of the frozen lane and the ECO top were
+* Release runs. ``signoff run --release`` ran on the frozen top, the ECO lane and the ECO top (each SIGNOFF PASS). The frozen lane's release run was
   started last and had not finished when this record was written: with one lane run at a time, a lane run taking 30 to 56 minutes and each
   top waiting for its lane, the session's time did not reach them earlier. The whole runs of
   all four are the sign-off of record.
