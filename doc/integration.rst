@@ -353,7 +353,7 @@ Metal5. Its views therefore belong with the updated kit.
    * - ``frozen/gccd_lane``
      - ``signoff/gccd_lane.toml``
      - 7dcfa48
-     - PASS, release run not finished
+     - PASS, release PASS
    * - ``frozen/gccd``
      - ``signoff/gccd.toml``
      - 7dcfa48

@@ -145,12 +145,13 @@ and the pictures in 7 minutes (THREADS=4). Its sign-off runs then went as follow
   command as ``make signoff`` uses, with at most one lane run at a time: the ECO lane,
   the top with ``--record`` (the top's power counts its lanes from their whole runs, so
   its figures can only be recorded after them), the ECO top with ``--record``, and the
-  release runs of the frozen top, the ECO lane and the ECO top (each SIGNOFF PASS). Two of
+  release runs of the frozen top, the ECO lane, the ECO top and the frozen lane (each SIGNOFF PASS). Two of
   them had to start again: the first top run's design check failed on 14 bench runs
   (at most 12; fixed in commit 8168d25), and the first hand-started ECO lane run was
   killed by the kernel for memory (its main process held 18.6 GB) while the top's RTL
   check ran beside it; its second run, with the kit's main DRC rules (commit 4c974c0),
-  ran with only top runs beside it. The frozen lane's release run was started last. ``make signoff`` now runs the four runs one after the other
+  ran with only top runs beside it. The frozen lane's release run was started last and
+  passed in 23 minutes, after the closing note of that session was written. ``make signoff`` now runs the four runs one after the other
   (commit 53d7359).
 * The project's own checks ran on the same build: 21 of 21 passed (check-gccd_lane, check-gccd, scan-gccd_lane, scan-gccd, equiv-final-gccd_lane, equiv-final-gccd, flat-timing, clock-tree, banned-gccd_lane, banned-gccd, check-eco-gccd_lane, check-eco-gccd, scan-eco-gccd_lane, scan-eco-gccd, equiv-eco-gccd_lane, equiv-eco-gccd, flat-timing-eco, clock-tree-eco, margins, margins-eco, handoff).
 
@@ -219,7 +220,7 @@ Sign-off figures
      - PASS
    * - release run
      - not run
-     - not finished
+     - PASS
      - PASS
      - not run
      - PASS
@@ -326,10 +327,9 @@ positive slack (``reports/margins_eco_*.txt``, ``doc/eco_record.rst``).
 What was not run or stays open
 ------------------------------
 
-* Release runs. ``signoff run --release`` ran on the frozen top, the ECO lane and the ECO top (each SIGNOFF PASS). The frozen lane's release run was
-  started last and had not finished when this record was written: with one lane run at a time, a lane run taking 30 to 56 minutes and each
-  top waiting for its lane, the session's time did not reach them earlier. The whole runs of
-  all four are the sign-off of record.
+* Release runs. ``signoff run --release`` gave SIGNOFF PASS on all four, the frozen lane's
+  from commit 4c974c0. A release run of a block of over 10,000 cells runs the kit's main DRC
+  rules only.
 * The lanes' whole runs ran on commits 7dcfa48 (frozen) and 4c974c0 (ECO), the tops' on
   8168d25 (frozen) and 4c974c0 (ECO), all on the one build of commit 7dcfa48's clean
   checkout. The commits between change the top bench (twelve runs), the ECO lane's DRC

@@ -17,7 +17,7 @@ rebuilt the frozen design and the kit-update ECO of both levels to GDS in 7 minu
 sign-off runs then ran the machine out of memory with two lane runs side by side, so the four
 whole sign-off runs were made one lane run at a time on that build, with the commands that
 `make signoff` uses (now also its order), at commits 7dcfa48 to 4c974c0, which change no layout
-input. They gave SIGNOFF PASS for the lane, SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane and SIGNOFF PASS for the ECO top. `signoff run --release` gave SIGNOFF PASS for the top, the ECO lane and the ECO top; the frozen lane's release run had not finished when this was written (Known limits). The project's own
+input. They gave SIGNOFF PASS for the lane, SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane and SIGNOFF PASS for the ECO top. `signoff run --release` gave SIGNOFF PASS for all four. The project's own
 checks passed on all four layouts (21 of 21 passed). The specification is
 `doc/specification.rst`, the notes for chip integration `doc/integration.rst`, and the record of
 the ECO `doc/eco_record.rst`. The pictures are drawn by `flow/picture.tcl` (`make picture`) from
@@ -124,7 +124,7 @@ more wire capacitance on Metal1 to Metal5. `runs/r06_release.rst` has the detail
 | Equivalence | final netlists equal to the RTL | both proved | both ECO netlists proved | `make equiv-final`, `make equiv-eco`, sign-off equiv and rtl r06 |
 | Late kit update | no banned instance, every target with the new capacitance | n/a | 0 banned instances at both levels | `make banned` r06 |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS | r06 |
-| Release | `signoff run --release` | lane not finished, top PASS | lane PASS, top PASS | r06 |
+| Release | `signoff run --release` | lane PASS, top PASS | lane PASS, top PASS | r06 |
 
 ## The kit-update ECO
 
@@ -179,8 +179,6 @@ utilization at most 72%). The hand-off views of both designs are built by `make 
 - No run checks the top's own hand-off LEF and Liberty against its layout. The hand-off SPEF at
   the slow and fast corners is the nominal extraction with its capacitance unit scaled as
   sign-off scales it (1.12 and 0.88).
-- Release runs: in run r06 `signoff run --release` passed on the frozen top, the ECO lane and
-  the ECO top. The frozen lane's release run was started last and had not finished when this
-  release was written; its whole run passed. With one lane run at a time the session's
-  time did not reach them earlier (`runs/r06_release.rst`). The ECO lane's DRC ran the kit's
+- Release runs: in run r06 `signoff run --release` passed on all four. It runs the kit's main
+  DRC rules only on a block of over 10,000 cells. The ECO lane's whole run, too, ran the kit's
   main rules only, as a release run does; the frozen lane's ran the extra rules too.
