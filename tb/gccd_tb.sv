@@ -1098,19 +1098,26 @@ module gccd_tb;
   endtask
 
   // Codewords whose patterns reach the outer decoders of every lane. The lanes take them in
-  // turn, and the kinds step so that two seeds in a row give each lane all eight.
+  // turn, and the kinds step so that the two rounds, seeds N and N + 1, give each lane all
+  // eight. Each round starts from an idle block with the generator seeded afresh, so it sends
+  // what a run of its own with that seed would.
   task automatic run_lanes(input int count);
     pattern_t kind;
     int codeword;
-    for (int index = 0; index < count; index++) begin
-      kind = pattern_t'((index % 4 + index / 4 + 4 * int'(seed)) % PATTERN_KINDS);
-      codeword = add_pattern_case(kind, index + int'(seed));
-      $display("case %0d: %s, flips %0d %0d %0d %0d %0d %0d, S5 errors %0d, status %h", codeword,
-               kind.name(), model_flips[0], model_flips[1], model_flips[2], model_flips[3], model_flips[4],
-               model_flips[5], model_outer5, model_status());
-      send_queue.push_back(case_item(codeword, 255));
+    int unsigned round_seed;
+    for (int round = 0; round < 2; round++) begin
+      round_seed = seed + round;
+      seed_random(round_seed);
+      for (int index = 0; index < count; index++) begin
+        kind = pattern_t'((index % 4 + index / 4 + 4 * int'(round_seed)) % PATTERN_KINDS);
+        codeword = add_pattern_case(kind, index + int'(round_seed));
+        $display("case %0d: %s, flips %0d %0d %0d %0d %0d %0d, S5 errors %0d, status %h", codeword,
+                 kind.name(), model_flips[0], model_flips[1], model_flips[2], model_flips[3],
+                 model_flips[4], model_flips[5], model_outer5, model_status());
+        send_queue.push_back(case_item(codeword, 255));
+      end
+      wait_all_out($sformatf("lanes, seed %0d", round_seed));
     end
-    wait_all_out("lanes");
     settle_pclk(COUNT_SETTLE);
     check_counters("lanes");
   endtask
