@@ -43,9 +43,3 @@ max = 72.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.2
-
-# The kit's extra DRC rules took 56 minutes of the frozen lane's run, and two lane runs can't
-# share the machine's memory, so the ECO lane's run checks the main rules, as a release run
-# does above 10,000 cells. The frozen lane's runs check the extra rules on the same cells.
-[decks]
-extra_rules = false
