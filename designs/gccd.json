@@ -48,7 +48,7 @@
     "files": ["tb/gccd_bench_pkg.sv", "tb/gccd_top_bench_pkg.sv", "tb/gccd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=drains", "+test=framing", "+test=apb", "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=random +seed=5", "+test=lanes +seed=13", "+test=test_mode", "+test=dispatch"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=drains", "+test=framing", "+test=apb", "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=random +seed=5", "+test=lanes +seed=14", "+test=test_mode", "+test=dispatch"]
   },
   "spec": "doc/specification.rst",
   "model": "model/gccd_model.py",

@@ -1023,10 +1023,9 @@ Each bench run is chosen with a plusarg (+test=NAME):
        and blocks that give columns two list entries), taken by the lanes in
        turn, so that each lane gets all eight kinds. The error lines step by
        37 from a random start, so that the outer errors move over every line
-       index. With N = 13, the round of seed 14 gives lane 1 the outer RS
-       correction whose Chien search top mutant 30 breaks, and the round of
-       seed 13 gives lane 1's column lists the entries that top mutants 97
-       and 103 of run r06 spoil.
+       index. With N = 14 the run catches top mutants 13 and 30 (lane 1's
+       outer RS decoders) and 97 and 103 (lane 1's column lists). With N = 13
+       mutant 13 survived.
    * - top
      - test_mode
      - resets with test_mode high, where the synchronizers are bypassed, so
@@ -1202,7 +1201,7 @@ frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
        of section Slots as assumptions, gave no result in 20 minutes.
    * - top 30
      - a bit of a product in lane 1's RS root search
-     - the lanes run, its round of seed 14
+     - the lanes run (seed 14)
    * - top 99
      - u_lane1.sram_valid without reset
      - proof. The lane's reset comes from the top's synchronizer, so it

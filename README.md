@@ -161,7 +161,7 @@ utilization at most 72%). The hand-off views of both designs are built by `make 
   `make equiv-final` and `make equiv-eco` prove every final netlist equal to its RTL.
 - Mutants. The sign-off command's mutant check still lists its own survivors, since its
   proof gives up after about a minute. Of the survivors of run r05, top 16, 18 and 30 are now
-  caught by the top bench (runs `dispatch` and `lanes +seed=13`); lane 18, 90 and 100 and top 99
+  caught by the top bench (runs `dispatch` and `lanes +seed=14`); lane 18, 90 and 100 and top 99
   and 100 are proved to change nothing at the ports (`make prove-mutants`, 12 passed, 0
   failed). Two stay open: top 20 is proved at its own module's ports, but the lane property it
   rests on (a syndrome clear and a correction step never meet) is not proved, and for lane 97
