@@ -1116,7 +1116,7 @@ in control logic at each level, and it gives up its own proof of a mutant
 after about a minute. A survivor that no port can show therefore stays a
 survivor there. The table below gives, for each survivor of the frozen RTL,
 the bench run that now catches it, the proof that it changes nothing at the
-ports, or why neither exists yet.
+ports.
 
 The proofs are run by ``python3 tb/formal/prove_mutants.py``, which builds
 each mutant as a changed copy of its module in the build folder. A miter holds
@@ -1134,12 +1134,24 @@ two clock edges, and takes the kit's clock gates and reset mux as their
 behaviour, with the SRAMs left open. Signals that the proof does not depend on
 are cut loose and take any value.
 
-The script also runs five checks that must find a difference, so that each
+Two mutants rest on a property of the whole lane's control (lane 97 and the
+lane's part of top 20). Those proofs keep the lane's control with every clock
+edge and reset, cut the data path loose, and prove the property together with
+invariants of the pass schedule by k-induction. Their only assumption on the
+lane's ports is the fill rule of sections Slots and Dispatch: a fill is a
+burst of 128 rows in consecutive cycles, and its first row comes only while
+the lane reports itself free. That rule is the top's, and no proof here shows
+that the top's dispatch keeps it. The lane 97 proof also assumes that a decode
+at level L finds at most L errors, which the script proves on the decoder
+alone.
+
+The script also runs seven checks that must find a difference, so that each
 kind of proof is seen to fail: the shadows of lane 90 and top 100 with a real
 fault, top 99 with a reset shorter than a clock cycle, top 20 at its module's
-ports with any inputs, and the decoder bound of lane 97 set one lower. On the
-frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
-(359 s).
+ports with any inputs, the lane property of top 20 widened to the two cycles
+before a clear, the lane proof of lane 97 started from any state, and the
+decoder bound of lane 97 set one lower. On the frozen RTL
+``make prove-mutants`` printed ``16 passed, 0 failed`` in about 6 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1159,18 +1171,30 @@ frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
        of the syndrome ring, which is 0.
    * - lane 97
      - entry 2 of column 102 records its value on a miss
-     - no test and no proof yet. A third entry in a column list comes only
-       from a level-3 decode in C3. The drain applies C3's entries through
-       the hit compare, not through recorded values, and C1 of the next
-       codeword rewrites every column's entries before any later row pass
-       records one, so the recorded value of a third entry is never written
-       to a bank. The value of entry 2 reaches the banks only while its hit
-       and the recorded flag of tile column 3 are both set. A proof needs
-       that lane property, which in turn rests on C1 and C2 writing at most
-       one and two entries a column. The script proves the second part (a
-       BCH decode at level L finds at most L errors, by k-induction on the
-       decoder with the level passed through as its tag). The lane property
-       is not proved.
+     - proof. The value of an entry is read only into the slice write of its
+       tile column, and only while the entry's hit and the recorded flag of
+       that tile column are both set. A column list gets a third entry only
+       from a level-3 column decode, that is in C3, and C3 clears the
+       recorded flag of tile column 3 with its first result there. C1 of the
+       next codeword decodes column 102 again, with at most one entry,
+       before R2 sets the flag, so the hit of entry 2 never meets the flag
+       and the entry's value reaches no bank in the design or the mutant.
+       The proof takes the lane in func mode (scan_en at 0) with a reset in
+       the first cycle, every clock gate and asynchronous reset as they are,
+       and every port free but for the fill rule of section Dispatch: a fill
+       is a burst of 128 consecutive rows, whose first row comes only while
+       the lane reports itself free. The back end's results, the outer
+       decoders' results and the row data are cut loose, and a decode at
+       level L is assumed to find at most L errors, which the script proves
+       on the decoder alone (by k-induction, with the level passed through
+       as its tag). A shadow of the mutant's register is checked at every
+       read, together with 26 invariants of the pass engine, the read
+       pipeline, the column hand-off, fills, drains, slots and the lists,
+       and k-induction closes over one clock edge. One invariant, for
+       example, is that the results of a column pass come in column order,
+       so the 103rd result of C1 is column 102. The invariants are written
+       for D = 1, and elaboration stops at any other D. The check that must
+       fail starts the same proof from any state.
    * - lane 100
      - step_clear of u_delta_syndromes3 without reset
      - proof. After a reset the step is 0, so a stale clear can only clear
@@ -1190,15 +1214,24 @@ frozen RTL ``make prove-mutants`` printed ``12 passed, 0 failed`` in 6 minutes
    * - top 20
      - a clear in the same cycle as a step of u_lane2.u_delta_syndromes5
        drops the step
-     - proof at the module's ports, with the lane's part argued only. The
-       miter shows the mutant equal to the design when a step never comes
-       in the cycle of a clear, and different when it may. In the lane the
-       clear comes with the hand-over, three cycles after the last result of
-       a pass, and the next pass's first result comes at least 18 cycles
-       after its first read, so a clear and a correction step (vector_clear
-       and delta_valid) never meet. That lane property is not proved. A PDR
-       run on the lane with its clocks and resets kept, and the fill rules
-       of section Slots as assumptions, gave no result in 20 minutes.
+     - proof, at the module's ports and in the lane. The miter shows the
+       mutant equal to the design when a step never comes in the cycle of a
+       clear, and different when it may. The lane proof shows that a clear
+       and a correction step (vector_clear and delta_valid) never meet. It
+       keeps every clock edge and reset of the lane, takes the reset, scan_en
+       and test_mode as free inputs, and leaves the SRAM outputs and the RS
+       decoders' done free. Its only assumptions are the fill rules of
+       sections Slots and Dispatch, that a fill comes as 128 rows in
+       consecutive cycles and that its first row reaches the lane only while
+       the lane reports itself free. Invariants proved with the property by
+       k-induction count every line from its read to its result, so a pass
+       ends with nothing behind its last result and the hand-over three
+       cycles later finds the back end empty. Other invariants keep drains
+       between passes and their rows in order. They are written for D = 1,
+       and elaboration stops at any other D. The check that must fail runs
+       one codeword from reset with the claim widened to the two cycles
+       before a clear. It finds R1's last result stepped in at cycle 658,
+       two cycles before the hand-over at cycle 660.
    * - top 30
      - a bit of a product in lane 1's RS root search
      - the lanes run (seed 14)

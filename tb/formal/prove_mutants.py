@@ -62,6 +62,25 @@ LANE_RTL = ["gccd_pkg.sv", "gccd_gf_pkg.sv", "gccd_rs_pkg.sv", "gccd_bch_field_p
 # shadow's checks stay
 LANE_CUT = "chformal -assert -remove t:$check n:*shadow_* %d\nflatten\n"
 
+# The lane's control alone, with the SRAMs and the RS decoders' done left free. The lane's
+# own assertions are clocked ($check) with every clock kept and plain ($assert) after
+# async2sync, so both kinds are taken out.
+TOP20_LANE_CUT = ("chformal -assert -remove t:$assert t:$check %u n:*shadow_* %d\nflatten\n"
+                  "cutpoint -blackbox\ncutpoint w:u_lane2.rs3_done w:u_lane2.rs5_done\nopt_clean\n")
+
+# One clock edge a step for the check that must fail, so the gated stage registers are cut
+# and no clock gate's latch may stay. Only the claim is checked, not the invariants.
+TOP20_LANE_RUN = ("chformal -assert -remove t:$assert t:$check %u n:*shadow_clear_step %d\nflatten\n"
+                  "cutpoint -blackbox\ncutpoint w:u_lane2.rs3_done w:u_lane2.rs5_done\n"
+                  "cutpoint w:u_lane2.u_rows.g_stage?*?.row_index\nopt_clean -purge\n"
+                  "select -assert-none t:$ff t:$dlatch\n")
+
+# The lane with the back end's results, the outer decoders' results and the corrected row
+# data cut loose, for proofs about its control
+LANE_CONTROL_CUT = ("cutpoint w:u_lane.decoder_count w:u_lane.decoder_index w:u_lane.rs3_done "
+                    "w:u_lane.rs3_fail w:u_lane.rs5_done w:u_lane.rs5_fail w:u_lane.corrected_row\n"
+                    "cutpoint -blackbox\nopt_clean\nmemory_map\nopt\nopt_clean\n")
+
 # Each entry: the mutant as the sign-off names it, the RTL files that the miter reads, the
 # changed copies (file, edits), the miter, and whether the two must agree.
 MUTANTS = {
@@ -130,8 +149,34 @@ MUTANTS = {
         "engine": "abc pdr",
         "equal": False,
     },
-    # Part of lane 97 only: that C1 and C2 write no third entry. The lane property that the
-    # mutant rests on is not proved here.
+    # The lane in func mode under the top's fill rule, with the decoder bound of lane97_count
+    # assumed. The pass invariants keep the third entry's hit and the recorded flag apart.
+    "lane97": {
+        "change": "rtl/gccd_col_lists.sv:112, bit 2 of hit[COLUMN] inverted as the condition of the "
+                  "value write in g_group[102].g_column[0]",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_lane97_lane", [], "shadow_lane97.svh", []),
+        "wrappers": ["kit_cells.sv", "proof_lane97_lane.sv"],
+        "script": LANE_CUT + LANE_CONTROL_CUT,
+        "multiclock": True,
+        "depth": 2,
+        "engine": "smtbmc z3",
+        "equal": True,
+    },
+    # The same started from any state, where the invariants need not hold
+    "lane97_control": {
+        "change": "the shadow of lane mutant 97 without the reset in the first cycle",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_lane97_lane", [], "shadow_lane97.svh", []),
+        "wrappers": ["kit_cells.sv", "proof_lane97_lane.sv"],
+        "defines": ["ANY_START"],
+        "script": LANE_CUT + LANE_CONTROL_CUT,
+        "multiclock": True,
+        "depth": 2,
+        "engine": "smtbmc z3",
+        "equal": False,
+    },
+    # The decoder bound that the lane97 proof assumes: C1 and C2 write no third entry
     "lane97_count": {
         "change": "a BCH decode at level L finds at most L errors (for rtl/gccd_col_lists.sv:112)",
         "rtl": ["gccd_bch_field_pkg.sv", "gccd_bch_cube_root.sv", "gccd_bch_cubic_table.sv",
@@ -204,6 +249,39 @@ MUTANTS = {
             ]),
         ],
         "miter": "miter_top20.sv",
+        "equal": False,
+    },
+    # The lane's part of top20: vector_clear and delta_valid of a lane never meet. Every clock
+    # edge and reset is kept, and the only assumptions are the fill rules of sections Slots
+    # and Dispatch.
+    "top20_lane": {
+        "change": "u_delta_syndromes5 of a lane never gets a clear in the cycle of a step",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_top20_lane", [], "shadow_top20_lane.svh", []),
+        "wrappers": ["kit_cells.sv", "proof_top20_lane.sv"],
+        "script": TOP20_LANE_CUT,
+        "multiclock": True,
+        "depth": 4,
+        "engine": "smtbmc yices",
+        "equal": True,
+    },
+    # One codeword from reset, with the claim widened to the two cycles before a clear. The
+    # last result of R1 is stepped in exactly then, at cycle 658 of 660.
+    "top20_lane_control": {
+        "change": "u_delta_syndromes5 of a lane gets no step in the two cycles before a clear",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_top20_lane", [], "shadow_top20_lane.svh", [
+            ("    shadow_clear_step: assert (!(vector_clear && delta_valid));",
+             "    shadow_clear_step: assert (!(vector_clear && (delta_valid || shadow_steps != 2'd0)));"),
+            ("  // Mutant 20\n",
+             "  // Mutant 20\n  logic [1:0] shadow_steps;\n\n  always_ff @(posedge clk) begin\n"
+             "    shadow_steps <= {shadow_steps[0], delta_valid};\n  end\n\n"),
+        ]),
+        "wrappers": ["kit_cells.sv", "proof_top20_lane.sv"],
+        "defines": ["ONE_CODEWORD"],
+        "script": TOP20_LANE_RUN,
+        "depth": 670,
+        "engine": "smtbmc yices",
         "equal": False,
     },
 }
