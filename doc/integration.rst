@@ -367,6 +367,10 @@ Metal5. Its views therefore belong with the updated kit.
      - 7dcfa48
      - PASS, release PASS
 
+The verdicts are those of run r06. Run r07 made the release runs of both tops again at
+commit df603a7, after a change of the top bench, and the ECO lane's whole run again with
+the kit's extra DRC rules, on the same layouts and views (each SIGNOFF PASS).
+
 .. list-table:: Timing of the hand-off views
    :header-rows: 1
 

@@ -334,10 +334,11 @@ What was not run or stays open
   8168d25 (frozen) and 4c974c0 (ECO), all on the one build of commit 7dcfa48's clean
   checkout. The commits between change the top bench (twelve runs), the ECO lane's DRC
   rule set, documents and records, and none of the layout inputs.
-* The ECO lane's DRC ran the kit's main rules only (see above). A run of the sign-off
+* The ECO lane's DRC ran the kit's main rules only (see above); run r07 ran the extra rules
+  on the same layout. A run of the sign-off
   command's layout checks on an earlier ECO lane of this run's development, before the
   clock tree was locked, passed the extra rules too (3 of 3 items, 65 minutes).
 * Mutants lane 97 and top 20 are neither caught nor fully proved (specification,
-  section Mutants); the sign-off mutant bars are met.
+  section Mutants); the sign-off mutant bars are met. Run r07 proved both.
 * Metal density and antennas on nets that cross the block's edge are left to the chip
   (``doc/integration.rst``), as in r05.

@@ -17,8 +17,14 @@ rebuilt the frozen design and the kit-update ECO of both levels to GDS in 7 minu
 sign-off runs then ran the machine out of memory with two lane runs side by side, so the four
 whole sign-off runs were made one lane run at a time on that build, with the commands that
 `make signoff` uses (now also its order), at commits 7dcfa48 to 4c974c0, which change no layout
-input. They gave SIGNOFF PASS for the lane, SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane and SIGNOFF PASS for the ECO top. `signoff run --release` gave SIGNOFF PASS for all four. The project's own
-checks passed on all four layouts (21 of 21 passed). The specification is
+input. They gave SIGNOFF PASS for the lane, SIGNOFF PASS for the top, SIGNOFF PASS for the ECO lane and
+SIGNOFF PASS for the ECO top, and `signoff run --release` gave SIGNOFF PASS for all four. The
+project's own checks passed on all four layouts (21 of 21 passed). Run r07 then closed what r06
+left open, on the same layouts: the top bench's `lanes` run sends two rounds, so the release runs
+of both tops were made again at commit df603a7 (SIGNOFF PASS), the ECO lane's whole run was made again with the kit's extra DRC rules
+(SIGNOFF PASS, 862 rules, 0 markers), and every
+surviving mutant of the frozen RTL is now caught by a bench or proved to change nothing at the
+ports (`make prove-mutants`). The specification is
 `doc/specification.rst`, the notes for chip integration `doc/integration.rst`, and the record of
 the ECO `doc/eco_record.rst`. The pictures are drawn by `flow/picture.tcl` (`make picture`) from
 the final DEFs of run r06: `doc/gccd_routed.png` is the frozen strip, and
@@ -89,11 +95,12 @@ pictures, the margins and the hand-off views; `make prove-mutants` runs outside 
 ## Targets
 
 The RTL is frozen at commit 0b70900 (specification, section RTL freeze). Every figure below
-comes from run r06, the clean-checkout `make signoff` of commit 7dcfa48: the whole sign-off
-runs (`signoff run signoff/NAME.toml`), flat timing and the tree check. Sign-off times setup at
+comes from run r06, the clean-checkout `make signoff` of commit 7dcfa48 (the whole sign-off
+runs, `signoff run signoff/NAME.toml`, flat timing and the tree check), or from run r07 on the
+same layouts where the row names it. Sign-off times setup at
 the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C), with its own
 extraction and 5% derate. The ECO design is timed with the updated kit: its Liberty, and 12%
-more wire capacitance on Metal1 to Metal5. `runs/r06_release.rst` has the details.
+more wire capacitance on Metal1 to Metal5. `runs/r06_release.rst` and `runs/r07_closure.rst` have the details.
 
 | Requirement | Target | Frozen design | ECO design | Run |
 | --- | --- | --- | --- | --- |
@@ -118,13 +125,13 @@ more wire capacitance on Metal1 to Metal5. `runs/r06_release.rst` has the detail
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 wire | the same | sign-off routing, own checks r06 |
 | Static IR drop | 2% per rail (1% lane, 1% top) | lane 0.039%, top 0.375% | lane 0.040%, top 0.405% | sign-off ir r06 |
 | Power at 6.45 ns (top bench workload) | none | lane 57.9 mW, strip 255.4 mW with lanes | lane 59.7 mW, strip 263.3 mW | sign-off power r06 |
-| DRC, LVS | no violation, no waiver | 0 markers (lane: main and extra rules; top: main rules), LVS clean | the same | sign-off r06 |
+| DRC, LVS | no violation, no waiver | 0 markers (lane: main and extra rules; top: main rules), LVS clean | the same, the lane's extra rules in r07 | sign-off r06, r07 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.0%, top 99.7% and 99.3% | the same RTL and benches | sign-off coverage r06 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 29 of 30 and 16 of 20 | the same | sign-off mutants r06 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20; every survivor proved equivalent | lane 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | sign-off mutants r06 (lanes), r07 (tops); `make prove-mutants` r07 |
 | Equivalence | final netlists equal to the RTL | both proved | both ECO netlists proved | `make equiv-final`, `make equiv-eco`, sign-off equiv and rtl r06 |
 | Late kit update | no banned instance, every target with the new capacitance | n/a | 0 banned instances at both levels | `make banned` r06 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS | r06 |
-| Release | `signoff run --release` | lane PASS, top PASS | lane PASS, top PASS | r06 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS (r06, and r07 with the extra DRC rules), top PASS | r06, r07 |
+| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS (r06), top PASS (r07) | r06, r07 |
 
 ## The kit-update ECO
 
@@ -160,16 +167,15 @@ utilization at most 72%). The hand-off views of both designs are built by `make 
   (`drain_s1` and five more) on 64 random runs of 20,000 cycles, not on proof (run r06);
   `make equiv-final` and `make equiv-eco` prove every final netlist equal to its RTL.
 - Mutants. The sign-off command's mutant check still lists its own survivors, since its
-  proof gives up after about a minute. Of the survivors of run r05, top 16, 18 and 30 are now
-  caught by the top bench (runs `dispatch` and `lanes +seed=14`); lane 18, 90 and 100 and top 99
-  and 100 are proved to change nothing at the ports (`make prove-mutants`, 12 passed, 0
-  failed). Two stay open: top 20 is proved at its own module's ports, but the lane property it
-  rests on (a syndrome clear and a correction step never meet) is not proved, and for lane 97
-  only the count behind its reason is proved (a decode at level L finds at most L errors).
-  Run r06's top check has two new control survivors, 97 and 103 (the column lists of lane 1),
-  which the second `lanes` run of r05 caught: the sign-off command allows a bench 12 runs, and
-  the `lanes` run keeps one seed. The top's control figure fell from 18 to 16 of 20, above the
-  bar of 14. Specification, section Mutants, gives each one.
+  proof gives up after about a minute. Of the survivors of runs r05 and r06, top 16, 18, 30,
+  97 and 103 are now caught by the top bench (runs `dispatch` and `lanes +seed=14`), and lane
+  18, 90, 97 and 100 and top 20, 99 and 100 are proved to change nothing at the ports
+  (`make prove-mutants`, 16 passed, 0 failed, outside CI). The proofs of lane 97 and top 20
+  hold for D = 1 and assume the top's fill rule (a fill is 128 rows in consecutive cycles,
+  whose first row comes only while the lane reports itself free), which no proof or bench
+  assertion checks at the top. The check that must fail for lane 97 is the weak kind (the same
+  proof from any state); a fault that reaches a bank was shown in simulation only.
+  Specification, section Mutants, gives each one.
 - On the ECO layouts the sign-off command read the worst lane path 0.27 ns slower than the
   flow's extraction at the same scale, so the ECO's last repair keeps 0.45 ns in hand. Flat
   timing and `make margins` use the flow's nominal extraction, without sign-off's 12% at the
@@ -179,6 +185,7 @@ utilization at most 72%). The hand-off views of both designs are built by `make 
 - No run checks the top's own hand-off LEF and Liberty against its layout. The hand-off SPEF at
   the slow and fast corners is the nominal extraction with its capacitance unit scaled as
   sign-off scales it (1.12 and 0.88).
-- Release runs: in run r06 `signoff run --release` passed on all four. It runs the kit's main
-  DRC rules only on a block of over 10,000 cells. The ECO lane's whole run, too, ran the kit's
-  main rules only, as a release run does; the frozen lane's ran the extra rules too.
+- Release runs: `signoff run --release` passed on all four, the lanes' in run r06 (commit
+  4c974c0, whose lane inputs are those of the final commit but for the ECO lane's DRC line,
+  which a release run does not read) and the tops' in run r07 (commit df603a7). A release run checks the kit's main DRC rules only on a block of over
+  10,000 cells; the lane's and the ECO lane's whole runs add the extra rules.
