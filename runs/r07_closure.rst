@@ -121,6 +121,13 @@ ran 862 rules with 0 markers in 58 minutes, and every other figure equals r06's 
 4c974c0): no input of the lane has changed since but the configuration's DRC line, which a
 release run of a block over 10,000 cells does not read.
 
+CI rehearsal
+------------
+
+A clean clone of commit 85b7f05 ran ``.ci/run`` with an empty ``HOME``, beside the ECO
+lane's whole run above: 36 steps of ``make ci`` passed, 0 failed, 0 open, and the run took
+38 minutes (2,284 s). The commits after it change documents and records only.
+
 What was not run or stays open
 ------------------------------
 
