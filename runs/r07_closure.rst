@@ -18,10 +18,11 @@ kinds step so that the two rounds give each lane all eight outer-decode kinds.
 
 We first took N = 13, so that the rounds would match r05's two runs. The top release runs
 at commit e0f5225 passed and caught 97 and 103 again, but a new survivor came up, top 13
-(bit 5 of lane 1's RS inverse in ``u_rs_decoder5``), which r06's run with seed 14 had caught.
-The rounds did not repeat r05's cases exactly, since the pattern search keeps state across
-cases. A check of the mutants that the ``lanes`` run catches, each run alone with the
-sign-off command's mutant model:
+(bit 5 of lane 1's RS inverse in ``u_rs_decoder5``), which r06's bench had caught. The
+second round did not repeat the cases of a run of its own with seed 14 (7 of its 16 cases
+differed in their error counts), and we did not trace why. A check of the mutants that the
+``lanes`` run catches, each simulated alone on the sign-off command's mutant model, with
+the r06 mutant numbers:
 
 .. list-table::
    :header-rows: 1
