@@ -1145,13 +1145,14 @@ that the top's dispatch keeps it. The lane 97 proof also assumes that a decode
 at level L finds at most L errors, which the script proves on the decoder
 alone.
 
-The script also runs seven checks that must find a difference, so that each
+The script also runs eight checks that must find a difference, so that each
 kind of proof is seen to fail: the shadows of lane 90 and top 100 with a real
 fault, top 99 with a reset shorter than a clock cycle, top 20 at its module's
 ports with any inputs, the lane property of top 20 widened to the two cycles
-before a clear, the lane proof of lane 97 started from any state, and the
-decoder bound of lane 97 set one lower. On the frozen RTL
-``make prove-mutants`` printed ``16 passed, 0 failed`` in about 6 minutes.
+before a clear, the lane proof of lane 97 started from any state, the shadow
+of lane 97 built for entry 0 of column 102 and run from reset, and the decoder
+bound of lane 97 set one lower. On the frozen RTL ``make prove-mutants``
+printed ``17 passed, 0 failed`` in 10 minutes (586 s, beside a sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -1193,8 +1194,16 @@ decoder bound of lane 97 set one lower. On the frozen RTL
        and k-induction closes over one clock edge. One invariant, for
        example, is that the results of a column pass come in column order,
        so the 103rd result of C1 is column 102. The invariants are written
-       for D = 1, and elaboration stops at any other D. The check that must
-       fail starts the same proof from any state.
+       for D = 1, and elaboration stops at any other D. Two checks must
+       fail. The first starts the same proof from any state. The second
+       builds the shadow for entry 0 of column 102, whose value does reach a
+       bank, and runs one codeword from a reset by BMC with one clock edge a
+       step. There each clock-gated register is loaded through its gate's
+       enable, and the shadow is checked only at slice writes. The RS
+       decoders' done is kept, which fixes the pass schedule. The check finds
+       the difference at cycle 1514. C1 writes the entry, R2 records its bit,
+       and the slice write of tile column 3 in C2 takes the recorded bit in
+       the design and the old value in the mutant.
    * - lane 100
      - step_clear of u_delta_syndromes3 without reset
      - proof. After a reset the step is 0, so a stale clear can only clear

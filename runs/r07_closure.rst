@@ -101,14 +101,16 @@ on the lane's ports is the fill rule of sections Slots and Dispatch.
 * Lane 97. The value of entry 2 of column 102 reaches no bank in the design or the mutant,
   since the entry's hit and the recorded flag of tile column 3 are never set together. The
   proof assumes that a decode at level L finds at most L errors, which the script proves on
-  the decoder, and carries 26 invariants. It took 50 s. Its failing check is the weak kind:
-  the same proof from any state, which fails at once. A control with a fault that reaches a
-  bank needs about 1,470 cycles from reset, and neither PDR (15 minutes) nor bounded model
-  checking (216 frames in 111 s) got there. In simulation, the shadow built for entry 0 in
-  place of entry 2 fired six times in the lane bench's ``lists`` run, and the invariants and
-  assumptions held as assertions through the nine lane bench runs (about 350,000 cycles).
+  the decoder, and carries 26 invariants. It took 50 s. Its first failing check, the same
+  proof from any state, fails at once, which shows little. A second one builds the shadow
+  for entry 0 of column 102, whose value does reach a bank, and runs one codeword from reset
+  by BMC with one clock edge a step, each clock-gated register loaded through its gate's
+  enable. It finds the difference at cycle 1514 (C1 writes the entry, R2 records its bit, C2's
+  slice write takes it) in about a minute. PDR without invariants had given no answer in 15
+  minutes.
 
-On the frozen RTL ``make prove-mutants`` printed ``16 passed, 0 failed`` in about 6 minutes.
+On the frozen RTL ``make prove-mutants`` printed ``17 passed, 0 failed`` in 10 minutes
+(586 s, beside a sign-off run).
 
 ECO lane with the extra DRC rules
 ---------------------------------

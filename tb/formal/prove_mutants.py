@@ -81,6 +81,18 @@ LANE_CONTROL_CUT = ("cutpoint w:u_lane.decoder_count w:u_lane.decoder_index w:u_
                     "w:u_lane.rs3_fail w:u_lane.rs5_done w:u_lane.rs5_fail w:u_lane.corrected_row\n"
                     "cutpoint -blackbox\nopt_clean\nmemory_map\nopt\nopt_clean\n")
 
+# One clock edge a step for the check of lane97 from reset, which needs the column lists'
+# clock gates as they are. Every clock is ignored there, so each gated register is moved to
+# the clock with its gate's enable, and no latch of a gate may stay. The RS decoders' done
+# is kept, which fixes the pass schedule of one codeword, and only the shadow's check stays.
+LANE97_REACH_RUN = ("chformal -assert -remove t:$assert t:$check %u n:*shadow_check %d\nflatten\n"
+                    "cutpoint -blackbox\n"
+                    "cutpoint w:u_lane.decoder_count w:u_lane.decoder_index w:u_lane.rs3_fail "
+                    "w:u_lane.rs5_fail w:u_lane.corrected_row\n"
+                    "memory_map\nopt\nopt_clean\ndffunmap\n"
+                    f"tcl {HERE / 'enables_lane97_reach.tcl'} proof_lane97_reach\n"
+                    "opt_clean -purge\nselect -assert-none t:$ff t:$dlatch\n")
+
 # Each entry: the mutant as the sign-off names it, the RTL files that the miter reads, the
 # changed copies (file, edits), the miter, and whether the two must agree.
 MUTANTS = {
@@ -174,6 +186,26 @@ MUTANTS = {
         "multiclock": True,
         "depth": 2,
         "engine": "smtbmc z3",
+        "equal": False,
+    },
+    # The shadow of lane97 built for entry 0 of column 102, which does reach a bank. From one
+    # codeword after reset, C1 writes the entry, R2 records its bit, and the slice write of tile
+    # column 3 in C2 takes it at cycle 1514, where the mutant would write its old value. The
+    # row results are free, so the run also holds with no row correction on that bit.
+    "lane97_reach": {
+        "change": "the shadow of lane mutant 97 built for entry 0 of column 102, from reset",
+        "rtl": LANE_RTL,
+        "shadow": ("gccd_lane.sv", "proof_lane97_reach", [], "shadow_lane97.svh", [
+            ("  localparam int SHADOW_ENTRY = 2;", "  localparam int SHADOW_ENTRY = 0;"),
+            ("  assign shadow_read = u_column_lists.mask_tile",
+             "  assign shadow_read = access_valid && access_slice && u_column_lists.mask_tile"),
+            ("    shadow_check: assert (shadow_holds == '1);", "    shadow_check: assert (shadow_holds.read);"),
+        ]),
+        "wrappers": ["kit_cells.sv", "proof_lane97_reach.sv"],
+        "script": LANE97_REACH_RUN,
+        "mode": "bmc",
+        "depth": 1530,
+        "engine": "abc bmc3",
         "equal": False,
     },
     # The decoder bound that the lane97 proof assumes: C1 and C2 write no third entry
@@ -317,13 +349,14 @@ def prove_shadow(spec, folder):
     options = " ".join(f"-G {parameter}" for parameter in parameters)
     options += "".join(f" -D {define}" for define in spec.get("defines", []))
 
-    # k-induction after a base case from reset of the same depth, or PDR. A proof across
-    # resets keeps the asynchronous ones, so that a reset can begin and end between edges.
+    # k-induction after a base case from reset of the same depth, or PDR, or for a check that
+    # must fail from reset BMC alone. A proof across resets keeps the asynchronous ones, so
+    # that a reset can begin and end between edges.
     depth = f"depth {spec['depth']}\n" if "depth" in spec else ""
     multiclock = "multiclock on\n" if spec.get("multiclock") else ""
     clocking = "" if multiclock else "async2sync\n"
     (folder / "shadow.sby").write_text(
-        f"[options]\nmode prove\n{depth}{multiclock}"
+        f"[options]\nmode {spec.get('mode', 'prove')}\n{depth}{multiclock}"
         f"[engines]\n{spec.get('engine', 'smtbmc yices')}\n"
         "[script]\n"
         f"read_slang --top {top} {options} {' '.join(sources)}\n"

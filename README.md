@@ -170,12 +170,10 @@ utilization at most 72%). The hand-off views of both designs are built by `make 
   proof gives up after about a minute. Of the survivors of runs r05 and r06, top 16, 18, 30,
   97 and 103 are now caught by the top bench (runs `dispatch` and `lanes +seed=14`), and lane
   18, 90, 97 and 100 and top 20, 99 and 100 are proved to change nothing at the ports
-  (`make prove-mutants`, 16 passed, 0 failed, outside CI). The proofs of lane 97 and top 20
+  (`make prove-mutants`, 17 passed, 0 failed, outside CI). The proofs of lane 97 and top 20
   hold for D = 1 and assume the top's fill rule (a fill is 128 rows in consecutive cycles,
   whose first row comes only while the lane reports itself free), which no proof or bench
-  assertion checks at the top. The check that must fail for lane 97 is the weak kind (the same
-  proof from any state); a fault that reaches a bank was shown in simulation only.
-  Specification, section Mutants, gives each one.
+  assertion checks at the top. Specification, section Mutants, gives each one.
 - On the ECO layouts the sign-off command read the worst lane path 0.27 ns slower than the
   flow's extraction at the same scale, so the ECO's last repair keeps 0.45 ns in hand. Flat
   timing and `make margins` use the flow's nominal extraction, without sign-off's 12% at the
