@@ -124,6 +124,49 @@ ran 862 rules with 0 markers in 58 minutes, and every other figure equals r06's 
 4c974c0): no input of the lane has changed since but the configuration's DRC line, which a
 release run of a block over 10,000 cells does not read.
 
+Clean-checkout ``make signoff``
+-------------------------------
+
+In r06, ``make signoff`` built everything from a clean checkout, but its sign-off runs were
+finished by hand, one lane run at a time. Since then ``make signoff`` runs the four sign-off
+runs one after the other. A fresh clone of commit 06daffa with an empty ``build/`` ran
+``make signoff THREADS=4`` from start to end, alone on the machine but for the proofs above
+and the last step of the CI rehearsal below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - both designs of both levels to GDS, the pictures
+     - 7.5 minutes
+     - built
+   * - ``signoff run signoff/gccd_lane.toml``
+     - 60 minutes
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/gccd_lane_eco.toml``
+     - 66 minutes
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/gccd.toml``
+     - 24 minutes
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/gccd_eco.toml``
+     - 24 minutes
+     - SIGNOFF PASS, 31 checks
+   * - the project's own checks
+     - 7 minutes
+     - 20 of 20 passed
+
+The whole command took 3 hours 9 minutes and ended with status 0. The own checks are the
+floorplan and scan checks, the scan shift checks, the proofs of the final and the ECO
+netlists, flat timing, the tree checks, the banned-cell checks and the margins, each of the
+frozen and the ECO layouts. Every figure of the four runs equals r06's to the last digit (setup, hold, shift, power, IR
+drop, areas and wire length; ``reports/signoff_NAME_r07_clean.txt``), so the clean build
+repeats r06's layouts. Both lanes' DRC ran the kit's extra rules (862 rules, 0 markers). The
+release runs were not made again on this build: those of r06 (lanes) and r07 (tops) ran on
+the same layouts and the same sign-off inputs.
+
 CI rehearsal
 ------------
 

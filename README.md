@@ -24,7 +24,9 @@ left open, on the same layouts: the top bench's `lanes` run sends two rounds, so
 of both tops were made again at commit df603a7 (SIGNOFF PASS), the ECO lane's whole run was made again with the kit's extra DRC rules
 (SIGNOFF PASS, 862 rules, 0 markers), and every
 surviving mutant of the frozen RTL is now caught by a bench or proved to change nothing at the
-ports (`make prove-mutants`). The specification is
+ports (`make prove-mutants`). Finally a clean checkout of commit 06daffa ran `make signoff`
+from start to end in 3 hours 9 minutes: SIGNOFF PASS for all four, with every figure equal to
+r06's, and its 20 own checks passed. The specification is
 `doc/specification.rst`, the notes for chip integration `doc/integration.rst`, and the record of
 the ECO `doc/eco_record.rst`. The pictures are drawn by `flow/picture.tcl` (`make picture`) from
 the final DEFs of run r06: `doc/gccd_routed.png` is the frozen strip, and
