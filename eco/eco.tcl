@@ -234,6 +234,8 @@ foreach {swap count} $swaps {
   puts [format "eco swap: %6d  %s" $count $swap]
 }
 
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
+
 # Legal places for new, swapped and resized cells only
 # Every other cell keeps its frozen place: it is locked around each legalization, since the
 # legalizer would otherwise shift neighbours by a site, clock tree buffers among them.
