@@ -289,6 +289,21 @@ banned: banned-gccd_lane banned-gccd
 equiv-eco: equiv-eco-gccd_lane equiv-eco-gccd
 .PHONY: kit-update eco eco-abstract banned equiv-eco
 
+# Spare cells
+# Each ECO layout against the plan that its ECO wrote: every spare by type, count and cluster,
+# every input on a tie cell, every output unread, none on a chain or the clock tree. The
+# self-test must see the check fail on copies of the ECO lane with a spare missing and with a
+# spare's output wired into the design.
+$(ECO)/gccd_lane/6_route.sig $(ECO)/gccd/6_route.sig: eco/spares.tcl
+SPARES_LEF := $(KIT_UPDATE)/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+spares-gccd_lane spares-gccd: spares-%: $(ECO)/%/7_final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --plan $(ECO)/$*/spares_plan.txt --def $(ECO)/$*/7_final.def --lef $(SPARES_LEF)
+spares-selftest: $(ECO)/gccd_lane/7_final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --plan $(ECO)/gccd_lane/spares_plan.txt --def $(ECO)/gccd_lane/7_final.def \
+	  --lef $(SPARES_LEF) --selftest $(ECO)/spares_selftest
+spares: spares-gccd_lane spares-gccd
+.PHONY: spares spares-gccd_lane spares-gccd spares-selftest
+
 # Hand-off views
 # For the frozen and the ECO design of each level: GDS, netlist, LEF, Liberty at slow, typical and
 # fast, SPEF at each RC corner and SDC for each mode. The lane's LEF and Liberty are the views
