@@ -1,11 +1,12 @@
 # Spare cells of the kit-update ECO, in clusters for later metal-only changes
 
 # Cluster mix and grid
-# The farthest point of a grid cell lies half of both pitches from the cluster's point, and
-# every spare of the cluster must reach it (293 um at 155 MHz), so legalization may spread a
-# cluster over what the pitches leave of that reach.
+# Every spare of a cluster must reach the farthest point of its grid cell, half of both
+# pitches away, within 293 um at 155 MHz. Legalization among the locked cells spreads a
+# cluster by up to 60 um, so 70 um of the reach are kept for that.
 set spare_reach 293.0
-set spare_grids [dict create gccd_lane {7 7} gccd {4 7}]
+set spare_spread 70.0
+set spare_grids [dict create gccd_lane {7 7} gccd {5 7}]
 set spare_mix {
   sg13g2_sdfrbpq_1 2
   sg13g2_nand2_1 2
@@ -118,9 +119,9 @@ set pitch_y [expr {($ry1 - $ry0) / double($rows)}]
 puts [format "spares: grid of %d x %d over %.2f x %.2f um, pitch %.2f x %.2f um" $columns $rows \
   [expr {($rx1 - $rx0) / double($dbu)}] [expr {($ry1 - $ry0) / double($dbu)}] \
   [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
-set spare_radius [expr {$spare_reach - ($pitch_x + $pitch_y) / 2.0 / $dbu}]
-if {$spare_radius < 40.0} {
-  error [format "the spare grid leaves %.1f um of the %.1f um reach for a cluster's spread" $spare_radius $spare_reach]
+set cover [expr {round(($spare_reach - $spare_spread) * $dbu)}]
+if {($pitch_x + $pitch_y) / 2.0 > $cover} {
+  error "the spare grid's pitch leaves less than $spare_spread um of the reach for a cluster's spread"
 }
 set cluster_points {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -170,6 +171,55 @@ foreach pattern [dict get $spare_control_patterns $design] {
   }
 }
 
+# Cells out of reach
+# A grid point moved off an SRAM can leave cells of the design out of reach, such as those in
+# the top's north channel. One more cluster goes to the farthest of them until none is left.
+set design_points {}
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  if {![string match CORE* [$cell getType]] || [$cell isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $rx0 && $x < $rx1} {
+    lappend design_points $x $y
+  }
+}
+set nearest [lrepeat [expr {[llength $design_points] / 2}] 1e30]
+set added $cluster_points
+while {$added ne {}} {
+  foreach point $added {
+    lassign [lindex $point 1] px py
+    set index 0
+    foreach {x y} $design_points {
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < [lindex $nearest $index]} {
+        lset nearest $index $distance
+      }
+      incr index
+    }
+  }
+  set added {}
+  set farthest -1
+  set farthest_distance $cover
+  set index 0
+  foreach distance $nearest {
+    if {$distance > $farthest_distance} {
+      set farthest $index
+      set farthest_distance $distance
+    }
+    incr index
+  }
+  if {$farthest >= 0} {
+    set point [list reach [spare_free_point [lindex $design_points [expr {2 * $farthest}]] \
+      [lindex $design_points [expr {2 * $farthest + 1}]]]]
+    lappend cluster_points $point
+    lappend added $point
+  }
+}
+
 # Cells of each cluster
 # Every input goes to a tie cell, at most spare_tie_fanout inputs to each, the kit's fanout
 # limit. Clock pins are tied too, so the frozen tree gets no new sink. Outputs stay open.
@@ -180,7 +230,10 @@ foreach row [$block getRows] {
   dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
 }
 set plan_file [open $build_dir/spares_plan.txt w]
-puts $plan_file "# cluster, kind, x and y (um), radius (um), then master and count, ties last"
+puts $plan_file "# reach and spread (um), the region's corners (um), then a line a cluster: name, kind,"
+puts $plan_file "# x and y (um), then each master and its count, ties last"
+puts $plan_file [format "reach %.1f spread %.1f region %.2f %.2f %.2f %.2f" $spare_reach $spare_spread \
+  {*}[lmap value $region {expr {$value / double($dbu)}}]]
 set spare_insts {}
 set spare_nets {}
 set spare_area 0.0
@@ -246,8 +299,7 @@ foreach point $cluster_points {
   }
   set spare_insts [concat $spare_insts $members]
 
-  set line [format "%s %s %.2f %.2f %.1f" $name $kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-    $spare_radius]
+  set line [format "%s %s %.2f %.2f" $name $kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   foreach {cell_name count} $spare_mix {
     append line " $cell_name $count"
   }
@@ -260,5 +312,5 @@ close $plan_file
 # Repair and the router's clean-up must leave the spares and their tie nets as they are.
 set_dont_touch [get_cells [lmap inst $spare_insts {$inst getName}]]
 set_dont_touch [get_nets [lmap net $spare_nets {$net getName}]]
-puts [format "spares: %d clusters, %d cells with %d tie cells, %.1f um2" $cluster [llength $spare_insts] \
-  [llength $spare_nets] [expr {$spare_area / $dbu / $dbu}]]
+puts [format "spares: %d clusters, %d spare cells and %d tie cells, %.1f um2" $cluster \
+  [expr {[llength $spare_insts] - [llength $spare_nets]}] [llength $spare_nets] [expr {$spare_area / $dbu / $dbu}]]

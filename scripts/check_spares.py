@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import numpy
+
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"(spare_\d+)_")
 
@@ -47,19 +49,23 @@ def read_lef(path, macros):
 
 
 def read_plan(path):
-    clusters = {}
+    """The reach, the spread and the region, and each cluster's point and mix."""
+    plan = {"clusters": {}}
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         words = line.split()
-        if len(words) < 7 or len(words) % 2 == 0:
+        if words[0] == "reach" and len(words) == 9 and words[2] == "spread" and words[4] == "region":
+            plan["reach"], plan["spread"] = float(words[1]), float(words[3])
+            plan["region"] = tuple(float(word) for word in words[5:9])
+            continue
+        if len(words) < 6 or len(words) % 2:
             raise CheckError(f"unparsed plan line: {line}")
-        name, kind, x, y, radius = words[0], words[1], float(words[2]), float(words[3]), float(words[4])
-        mix = {words[index]: int(words[index + 1]) for index in range(5, len(words), 2)}
-        clusters[name] = {"kind": kind, "point": (x, y), "radius": radius, "mix": mix}
-    if not clusters:
-        raise CheckError(f"no clusters in {path}")
-    return clusters
+        mix = {words[index]: int(words[index + 1]) for index in range(4, len(words), 2)}
+        plan["clusters"][words[0]] = {"kind": words[1], "point": (float(words[2]), float(words[3])), "mix": mix}
+    if not plan["clusters"] or "reach" not in plan:
+        raise CheckError(f"no reach line or no clusters in {path}")
+    return plan
 
 
 def read_def(path):
@@ -102,7 +108,8 @@ def check(plan_path, def_path, lef_paths):
     macros = {}
     for path in lef_paths:
         read_lef(path, macros)
-    clusters = read_plan(plan_path)
+    plan = read_plan(plan_path)
+    clusters = plan["clusters"]
     components, nets = read_def(def_path)
     failures = []
 
@@ -127,8 +134,8 @@ def check(plan_path, def_path, lef_paths):
             failures.append(f"{name} is not placed")
             continue
         distance = abs(value["location"][0] - cluster["point"][0]) + abs(value["location"][1] - cluster["point"][1])
-        if distance > cluster["radius"]:
-            failures.append(f"{name} lies {distance:.1f} um from its cluster's point, more than {cluster['radius']:.1f}")
+        if distance > plan["spread"]:
+            failures.append(f"{name} lies {distance:.1f} um from its cluster's point, more than {plan['spread']:.1f}")
     for cluster_name, cluster in sorted(clusters.items()):
         for master, count in sorted(cluster["mix"].items()):
             have = len(found.get(cluster_name, {}).get(master, []))
@@ -186,6 +193,44 @@ def check(plan_path, def_path, lef_paths):
                   and any(instance in spares for instance, _ in value["pins"])]
     if clock_nets:
         failures.append(f"{len(clock_nets)} clock nets reach a spare, such as {clock_nets[0]}")
+
+    # Reach
+    # Every cell of the design in the region must have every spare of one cluster within the reach.
+    def centre(value):
+        width, height = macros[value["master"]]["size"]
+        return value["location"][0] + width / 2, value["location"][1] + height / 2
+
+    region = plan["region"]
+    targets = numpy.array([centre(value) for name, value in components.items()
+                           if not name.startswith("spare_") and value["master"] in macros
+                           and value["master"].startswith("sg13g2_") and "fill" not in value["master"]
+                           and value["location"] is not None and region[0] <= centre(value)[0] < region[2]])
+    members = {}
+    for name, value in spares.items():
+        if value["master"] not in TIE_MASTERS and value["master"] in macros and value["location"] is not None:
+            members.setdefault(SPARE_NAME.match(name).group(1), []).append(centre(value))
+    if len(targets) == 0 or not members:
+        failures.append("no cells of the design or no spares to measure the reach with")
+    else:
+        # The largest distance from a point to a set of points is the largest of four corner terms.
+        sums = targets[:, 0] + targets[:, 1]
+        differences = targets[:, 0] - targets[:, 1]
+        reach = numpy.full(len(targets), numpy.inf)
+        for points in members.values():
+            points = numpy.array(points)
+            point_sums = points[:, 0] + points[:, 1]
+            point_differences = points[:, 0] - points[:, 1]
+            farthest = numpy.maximum.reduce([sums - point_sums.min(), point_sums.max() - sums,
+                                             differences - point_differences.min(),
+                                             point_differences.max() - differences])
+            reach = numpy.minimum(reach, farthest)
+        worst = int(numpy.argmax(reach))
+        print(f"reach: {len(targets)} cells of the design have a whole cluster within {numpy.median(reach):.0f} um "
+              f"(median), {reach[worst]:.0f} um at worst, at ({targets[worst][0]:.1f}, {targets[worst][1]:.1f})")
+        beyond = int(numpy.sum(reach > plan["reach"]))
+        if beyond:
+            failures.append(f"{beyond} cells of the design have no whole cluster within {plan['reach']:.0f} um, "
+                            f"such as the one at ({targets[worst][0]:.1f}, {targets[worst][1]:.1f})")
 
     # Figures
     logic = {name: value for name, value in spares.items() if name not in ties}
