@@ -935,6 +935,152 @@ and IR runs of sign-off measure the drop at each level. They have not run on
 this outline yet.
 
 
+Spare cells
+===========
+
+The ECO design carries spare cells, so that a functional fix after tape-out
+can be made in the metal masks alone. The kit-update ECO of each level adds
+them (``eco/spares.tcl``), in clusters on a grid over the lane's core and over
+the top region. The frozen design has none.
+
+Cluster
+-------
+
+A small fix in this design is most likely a missed condition or a wrong
+polarity in a control path, such as a pass start, a write-back enable or a
+dispatch grant, and now and then one more state bit or pipeline stage. Every
+cluster holds the same mix, all of it allowed in the updated kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state bit or pipeline stage with asynchronous reset, as the scan
+       twin of the design's own flops, so it can join a chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - terms and polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an enable or a clear
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select (``sg13g2_mux2_1`` is banned in the updated kit)
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_buf_1``
+     - 1 each
+     - a gate of either sense, and a buffer
+   * - ``sg13g2_tielo``
+     - 5
+     - tie cells for the 34 inputs
+
+That is 14 spare cells and 5 tie cells, 266.7 um2 a cluster. Every input is
+tied low through a tie cell, the flops' CLK, RESET_B, D, SCD and SCE
+included, and no tie cell takes more than 8 inputs, the fanout limit of the
+kit's Liberty. Every output is left open. With its clock tied low and its
+reset held, a spare flop is no sink of the clock tree and no stage of a scan
+chain. The spares and their tie nets are marked dont_touch, so the ECO's
+repair leaves them alone.
+
+Reach and grid
+--------------
+
+A spare that a fix takes into use must drive its load from where it stands,
+within the cycle and without a buffer, since a buffer would need another
+spare. We hold its output slew to 1.0 ns at the slow corner, against the
+Liberty's limit of 2.51 ns and the 2.0 ns that the ECO's repair allows with
+its 20% margin. The weakest output of the mix is the rising output of
+``sg13g2_o21ai_1``. The kit's slow Liberty gives these loads at 1.0 ns, with
+0.33 ns at the input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Load at 1.0 ns output slew (fF)
+   * - ``sg13g2_o21ai_1``
+     - 64.9
+   * - ``sg13g2_a21oi_1``
+     - 76.3
+   * - ``sg13g2_nor2_1``
+     - 77.6
+   * - ``sg13g2_nand2_1``
+     - 108.9
+   * - ``sg13g2_inv_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_buf_1``, ``sg13g2_sdfrbpq_1`` (Q)
+     - 158 to 159
+   * - ``sg13g2_mux2_2``
+     - 315.1
+
+The wire takes the rest. The flow platform's layer values with the ECO's
+12% more capacitance give 0.189, 0.205, 0.186 and 0.096 fF/um on Metal2 to
+Metal5, and we take the worst, Metal3. With one load of 4.8 fF (the largest
+input of the mix, a flop's RESET_B), a spare reaches
+(64.9 - 4.8) / 0.205 = 293 um of route. The wire's resistance hardly
+counts, since 293 um of Metal2 at 2.54 ohm/um add about 26 ps to the cell's
+0.92 ns. A spare and its wire therefore take under 1 ns of the 6.45 ns
+cycle. With 1.0 ns at its input the OAI21 allows 57.6 fF and reaches 258 um,
+which the denser clusters at the control logic cover.
+
+The farthest point of a grid cell lies half of both pitches from its
+cluster. Legalization among the locked cells spreads a cluster by up to
+about 60 um, so we keep 70 um of the reach for the spread, and the two half
+pitches must stay within 223 um. The lane's 63,215 cells call for about 630
+spares at 1%. A grid of 7 x 7 (204.69 x 212.76 um, 209 um of half pitches)
+meets both. The top's own 15,927 cells would call for about 11 clusters, but
+the top region is 1000.32 x 1530.90 um, so there the reach sets the grid,
+5 x 7 (200.06 x 218.70 um). A grid point on an SRAM or its halo moves to the
+nearest free place outside, and one that then lands within a third of the
+pitch of another is dropped. A design cell that is still out of reach gets
+a cluster of its own, which neither level needed.
+
+Near the control logic that a fix would most likely touch, four more
+clusters stand a quarter of the pitch from the middle of the module's
+registers, which halves the pitch there. In the lane this is the lane
+control (``u_ctrl``, the pass scheduler and the write-back control). At the
+top it is dispatch (``u_dispatch``), collection and reorder (``u_collect``)
+and the APB registers (``u_apb_regs``). The top's clusters stay in the top
+region and never lie over a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie cells
+     - Area (um2)
+     - Spares per cell of the level
+   * - ``gccd_lane``
+     - 53 (49 on the grid, 4 at the lane control)
+     - 742
+     - 265
+     - 14,136
+     - 1.2%
+   * - ``gccd``
+     - 39 (27 on the grid, 12 at the control modules)
+     - 546
+     - 195
+     - 10,402
+     - 3.4%
+
+The lane's utilization goes from 69.8% to 70.5%, within the ECO's bound of
+72%. The top's spares take 0.1% of its core.
+
+``make spares-LEVEL`` holds each ECO layout to the plan that its ECO writes
+(``spares_plan.txt`` in the level's ECO folder). Every cluster must have its
+mix, every spare must lie within 70 um of its cluster's point, every input
+must be on a tie cell of its own cluster with at most 8 inputs, every output
+must be unread, no spare may sit on a clock net or have a scan enable that a
+tie cell does not hold, and every cell of the design in the region must have
+a whole cluster within 293 um. ``make spares-selftest`` shows the check
+failing on copies of the ECO lane with a spare missing and with a spare's
+output wired into the design.
+
+
 Verification
 ============
 
