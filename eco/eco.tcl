@@ -234,6 +234,7 @@ foreach {swap count} $swaps {
   puts [format "eco swap: %6d  %s" $count $swap]
 }
 
+# Spare cells, legalized with the swapped cells below
 source [file join [file dirname [file normalize [info script]]] spares.tcl]
 
 # Legal places for new, swapped and resized cells only
