@@ -297,9 +297,9 @@ equiv-eco: equiv-eco-gccd_lane equiv-eco-gccd
 $(ECO)/gccd_lane/6_route.sig $(ECO)/gccd/6_route.sig: eco/spares.tcl
 SPARES_LEF := $(KIT_UPDATE)/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 spares-gccd_lane spares-gccd: spares-%: $(ECO)/%/7_final.def scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py --plan $(ECO)/$*/spares_plan.txt --def $(ECO)/$*/7_final.def --lef $(SPARES_LEF)
+	$(PYTHON) scripts/check_spares.py --level $* --plan $(ECO)/$*/spares_plan.txt --def $(ECO)/$*/7_final.def --lef $(SPARES_LEF)
 spares-selftest: $(ECO)/gccd_lane/7_final.def scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py --plan $(ECO)/gccd_lane/spares_plan.txt --def $(ECO)/gccd_lane/7_final.def \
+	$(PYTHON) scripts/check_spares.py --level gccd_lane --plan $(ECO)/gccd_lane/spares_plan.txt --def $(ECO)/gccd_lane/7_final.def \
 	  --lef $(SPARES_LEF) --selftest $(ECO)/spares_selftest
 spares: spares-gccd_lane spares-gccd
 .PHONY: spares spares-gccd_lane spares-gccd spares-selftest
@@ -458,8 +458,8 @@ equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 # one level (for instance SIGNOFF_OPTIONS_gccd=--record, since the top's power counts its lanes
 # from their whole runs, so its figures can only be recorded after them).
 SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-final-gccd_lane equiv-final-gccd \
-                  flat-timing clock-tree banned-gccd_lane banned-gccd check-eco-gccd_lane check-eco-gccd \
-                  scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
+                  flat-timing clock-tree banned-gccd_lane banned-gccd spares-gccd_lane spares-gccd spares-selftest \
+                  check-eco-gccd_lane check-eco-gccd scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
                   margins margins-eco handoff views-gccd views-eco-gccd fill-rule
 signoff:
 	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png
@@ -487,8 +487,8 @@ CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd fill-rule 
             $(CI_LAYOUT)-gccd_lane early-gccd_lane check-gccd_lane scan-gccd_lane \
             abstract equiv-gccd equiv-final-gccd_lane $(CI_LAYOUT)-gccd early-gccd check-gccd scan-gccd \
             equiv-final-gccd flat-timing clock-tree \
-            eco-gccd_lane banned-gccd_lane check-eco-gccd_lane scan-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
-            eco-gccd banned-gccd check-eco-gccd scan-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
+            eco-gccd_lane banned-gccd_lane spares-gccd_lane spares-selftest check-eco-gccd_lane scan-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
+            eco-gccd banned-gccd spares-gccd check-eco-gccd scan-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
             coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \

@@ -1071,14 +1071,15 @@ The lane's utilization goes from 69.8% to 70.5%, within the ECO's bound of
 72%. The top's spares take 0.1% of its core.
 
 ``make spares-LEVEL`` holds each ECO layout to the plan that its ECO writes
-(``spares_plan.txt`` in the level's ECO folder). Every cluster must have its
+(``spares_plan.txt`` in the level's ECO folder), and the plan to the mix and
+cluster counts of this section. Every cluster must have its
 mix, every spare must lie within 70 um of its cluster's point, every input
 must be on a tie cell of its own cluster with at most 8 inputs, every output
 must be unread, no spare may sit on a clock net or have a scan enable that a
 tie cell does not hold, and every cell of the design in the region must have
 a whole cluster within 293 um. ``make spares-selftest`` shows the check
 failing on copies of the ECO lane with a spare missing and with a spare's
-output wired into the design.
+output wired into the design, and on a plan whose cluster lacks its AOI21.
 
 
 Verification

@@ -551,7 +551,9 @@ def check_scan(report, settings, layout, macros):
             return None
         return pin_net.get((found[0], "A"))
 
-    flops = sorted(name for name, component in components.items() if component["master"] in scan_masters)
+    # Spare flops of the ECO join no chain until a fix takes one into use.
+    flops = sorted(name for name, component in components.items()
+                   if component["master"] in scan_masters and not name.startswith("spare_"))
     leftovers = sorted(name for name, component in components.items() if component["master"] in plain_masters)
     faults = []
     if leftovers:

@@ -12,6 +12,15 @@ import numpy
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"(spare_\d+)_")
 
+# Mix of one cluster and cluster counts, from the specification, section Spare cells. The plan
+# that the ECO writes is held to these, so that a changed mix in the ECO can't pass unseen.
+SPEC_MIX = {
+    "sg13g2_sdfrbpq_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2,
+    "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_2": 1, "sg13g2_and2_1": 1,
+    "sg13g2_or2_1": 1, "sg13g2_buf_1": 1,
+}
+SPEC_CLUSTERS = {"gccd_lane": 53, "gccd": 39}
+
 
 class CheckError(Exception):
     pass
@@ -104,7 +113,7 @@ def read_def(path):
     return components, nets
 
 
-def check(plan_path, def_path, lef_paths):
+def check(plan_path, def_path, lef_paths, level):
     macros = {}
     for path in lef_paths:
         read_lef(path, macros)
@@ -112,6 +121,14 @@ def check(plan_path, def_path, lef_paths):
     clusters = plan["clusters"]
     components, nets = read_def(def_path)
     failures = []
+
+    # Plan against the specification
+    if len(clusters) != SPEC_CLUSTERS[level]:
+        failures.append(f"the plan has {len(clusters)} clusters, the specification {SPEC_CLUSTERS[level]}")
+    for cluster, value in sorted(clusters.items()):
+        mix = {master: count for master, count in value["mix"].items() if master not in TIE_MASTERS}
+        if mix != SPEC_MIX:
+            failures.append(f"{cluster}'s planned mix differs from the specification's: {mix}")
 
     pin_net = {}
     for net, value in nets.items():
@@ -286,12 +303,23 @@ def selftest(arguments, folder):
     (folder / "missing.def").write_text(missing)
     (folder / "wired.def").write_text(wired)
 
-    cases = [("clean", Path(arguments.def_file), None),
-             ("missing", folder / "missing.def", f"{cluster} holds {planned - 1} {master}, the plan {planned}"),
-             ("wired", folder / "wired.def", f"{victim}/{output} is read by")]
+    # A plan whose mix leaves out a cell type, with the layout to match it
+    plan_text = Path(arguments.plan).read_text()
+    short_plan, dropped = re.subn(r"^(" + cluster + r" .*?) sg13g2_a21oi_1 1", r"\1 sg13g2_a21oi_1 0", plan_text,
+                                  count=1, flags=re.M)
+    if dropped != 1:
+        raise CheckError(f"could not change {cluster}'s mix in a copy of the plan")
+    (folder / "short_plan.txt").write_text(short_plan)
+
+    cases = [("clean", Path(arguments.def_file), arguments.plan, None),
+             ("missing", folder / "missing.def", arguments.plan,
+              f"{cluster} holds {planned - 1} {master}, the plan {planned}"),
+             ("wired", folder / "wired.def", arguments.plan, f"{victim}/{output} is read by"),
+             ("short-plan", Path(arguments.def_file), str(folder / "short_plan.txt"),
+              f"{cluster}'s planned mix differs from the specification's")]
     faults = []
-    for case, path, expected in cases:
-        command = [sys.executable, __file__, "--plan", arguments.plan, "--def", str(path)] \
+    for case, path, plan_path, expected in cases:
+        command = [sys.executable, __file__, "--level", arguments.level, "--plan", plan_path, "--def", str(path)] \
             + [item for lef in arguments.lef for item in ("--lef", lef)]
         result = subprocess.run(command, capture_output=True, text=True)
         (folder / f"{case}.log").write_text(result.stdout + result.stderr)
@@ -310,6 +338,7 @@ def selftest(arguments, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(SPEC_CLUSTERS))
     parser.add_argument("--plan", required=True, help="spares_plan.txt of the ECO")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions and sizes")
@@ -318,7 +347,7 @@ def main():
     try:
         if arguments.selftest:
             sys.exit(selftest(arguments, Path(arguments.selftest)))
-        failures = check(arguments.plan, arguments.def_file, arguments.lef)
+        failures = check(arguments.plan, arguments.def_file, arguments.lef, arguments.level)
     except (CheckError, OSError, StopIteration, KeyError, ValueError) as error:
         print(f"failed: the check could not run: {error!r}")
         print("SPARES CHECK FAIL")

@@ -138,7 +138,8 @@ set unannotated [lmap line [split $annotation \n] {
 set unloaded 0
 foreach pin $unannotated {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq {} || [sta::net_load_pins $net] eq {}} {
+  # An open output, such as a spare's, gives NULL rather than an empty list.
+  if {$net in {{} NULL} || [sta::net_load_pins $net] eq {}} {
     incr unloaded
   } else {
     fail "no parasitics on the net of [get_full_name $pin]"

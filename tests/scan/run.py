@@ -35,7 +35,8 @@ def instance_counts(paths):
                 current = None
             elif current is not None:
                 match = INSTANCE.match(line)
-                if match and match.group(1) not in KEYWORDS:
+                # Spare flops of the ECO are on no chain.
+                if match and match.group(1) not in KEYWORDS and not match.group(2).startswith("spare_"):
                     current[match.group(1)] = current.get(match.group(1), 0) + 1
     return modules
 
