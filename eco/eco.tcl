@@ -312,9 +312,10 @@ if {[check_antennas] > 0} {
 # Sign-off reads the slow corner with the rules' capacitance times 1.12 and the fast corner
 # times 0.88, which the estimates above leave out. On the first ECO lane that left the sign-off's
 # setup slack 0.103 ns against 0.513 ns here. So the routed lane is extracted, each corner reads
-# the parasitics at the sign-off's scale, and one more round of repair follows. Even so, sign-off
-# read the worst path, a reset-free control path through the column lists, 0.27 ns slower than
-# this extraction does, so setup repair here keeps 0.45 ns in hand.
+# the parasitics at the sign-off's scale, and one more round of repair follows. On the ten worst
+# paths of release 1.0.1 this reads within 0.06 ns of sign-off once both use the same Liberty;
+# sign-off's higher via resistance makes it the slower on long nets. Setup repair therefore
+# aims at the ECO's goal of 0.2 ns plus that 0.06 ns, rounded up to 0.3 ns.
 proc read_corner_parasitics {} {
   global build_dir platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -337,7 +338,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.45 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins

@@ -129,15 +129,19 @@ def main():
         if not entry.name.startswith("sg13g2_stdcell_"):
             link.symlink_to(entry.resolve())
 
+    # Standard-cell Liberty
+    # The flow and sign-off read the same updated Liberty, made from the kit's libs.ref. The flow
+    # platform's own copy is an older revision whose input pins carry no capacitance ranges, and
+    # with it the ECO's repair read the worst setup paths 0.13 to 0.21 ns faster than sign-off.
     log = []
     for corner in CORNERS:
         name = f"sg13g2_stdcell_{corner}.lib"
-        for source, target in ((Path(args.platform) / "lib" / name, platform_out / "lib" / name),
-                               (Path(args.kit) / "sg13g2_stdcell" / "lib" / name, kit_out / name)):
-            if not source.is_file():
-                fail(f"missing Liberty {source}")
+        source = Path(args.kit) / "sg13g2_stdcell" / "lib" / name
+        if not source.is_file():
+            fail(f"missing Liberty {source}")
+        for target in (platform_out / "lib" / name, kit_out / name):
             marked = mark_dont_use(source, target, banned)
-            log.append(f"{target}: {marked} cells marked dont_use")
+            log.append(f"{target}: {marked} cells marked dont_use, from {source}")
 
     layers, wires = scale_layer_rc(Path(args.platform) / "setRC.tcl", platform_out / "setRC.tcl",
                                    SCALED_LAYERS, args.factor)
