@@ -39,7 +39,8 @@ rcx = "build/eco/kit_update/kit/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/gccd/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the kit update bans cells that the frozen top holds, so placement, logic and the netlist change; the strip's outline, ports, pins and clock tree stay as they are, and the lanes and SRAMs keep their places"
+except = ["spare_*"]
+reason = "the kit update bans cells that the frozen top holds, so placement, logic and the netlist change; the strip's outline, ports, pins and clock tree stay as they are, and the lanes and SRAMs keep their places; the spare cells that the ECO adds are the exception, since the clock tree check counts every added flop, and a spare flop's clock pin is tied low, so it is no sink of the tree (make spares-LEVEL checks that no clock net reaches a spare)"
 
 # ECO target: setup keeps a margin at the slow corner
 [[goal]]

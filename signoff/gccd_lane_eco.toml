@@ -33,7 +33,8 @@ rcx = "build/eco/kit_update/kit/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/gccd_lane/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the kit update bans cells that the frozen layout holds, so placement, logic and the netlist change; the lane's outline, ports, pins and clock tree stay as they are, so that the top's floorplan and tree still fit"
+except = ["spare_*"]
+reason = "the kit update bans cells that the frozen layout holds, so placement, logic and the netlist change; the lane's outline, ports, pins and clock tree stay as they are, so that the top's floorplan and tree still fit; the spare cells that the ECO adds are the exception, since the clock tree check counts every added flop, and a spare flop's clock pin is tied low, so it is no sink of the tree (make spares-LEVEL checks that no clock net reaches a spare)"
 
 # ECO targets: the swapped cells fit the frozen core, and setup keeps a margin at the slow corner
 [[goal]]
