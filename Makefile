@@ -53,6 +53,7 @@ BANNED := eco/banned_cells.txt
 ECO_ENVIRONMENT := FLOW_HOME=$(abspath $(KIT_UPDATE))/flow GCCD_BANNED=$(BANNED)
 
 include tools/tools.mk
+include tools/correlation.mk
 
 # Layout scripts. A stage script counts for its own stage, and every other script in flow/ for all.
 STAGES := floorplan pdn place cts route final
