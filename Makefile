@@ -450,8 +450,9 @@ coverage: $(foreach level,$(LEVELS),coverage-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 
-# Every level from RTL to GDS, frozen and ECO, then the sign-off runs, lanes first, since each top
-# reads its lane's report, and one at a time: two lane runs side by side ran the machine's 47 GB
+# Every level from RTL to GDS, frozen and ECO, then the sign-off runs, the ECO design first, since
+# it is the one that goes into the chip, and each lane ahead of its top, which reads the lane's
+# report. One run at a time: two lane runs side by side ran the machine's 47 GB
 # out of memory in their RTL checks, and so did the two tops' DRC with the kit's extra rules.
 # Then the project's own checks on every layout. Each step
 # runs even where an earlier one failed, and the target fails if any did.
@@ -461,11 +462,12 @@ equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-final-gccd_lane equiv-final-gccd \
                   flat-timing clock-tree banned-gccd_lane banned-gccd spares-gccd_lane spares-gccd spares-selftest \
                   check-eco-gccd_lane check-eco-gccd scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
-                  margins margins-eco handoff views-gccd views-eco-gccd fill-rule
+                  margins margins-eco handoff views-gccd views-eco-gccd fill-rule \
+                  correlation-eco-gccd_lane correlation-eco-gccd correlation-eco-selftest
 signoff:
 	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png
 	@failed=0; \
-	for step in signoff-gccd_lane signoff-eco-gccd_lane signoff-gccd signoff-eco-gccd; do \
+	for step in signoff-eco-gccd_lane signoff-eco-gccd signoff-gccd_lane signoff-gccd; do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \

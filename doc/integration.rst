@@ -409,6 +409,89 @@ show. ``make views-selftest`` shows it failing on a moved pin, a changed setup
 value and a shrunk obstruction.
 
 
+Spare cells
+===========
+
+The ECO design carries spare cells, so that a fix after tape-out can be made
+in the metal masks alone. The frozen design has none. The kit-update ECO
+places them in clusters of 14 cells with 5 tie cells, whose mix and spacing
+the specification gives in section Spare cells. A cluster holds two scan
+flops with asynchronous reset (``sg13g2_sdfrbpq_1``), two each of NAND2,
+NOR2 and inverter, and one each of AOI21, OAI21, 2:1 mux (``sg13g2_mux2_2``),
+AND2, OR2 and buffer. Every input is tied low through an ``sg13g2_tielo`` of
+its own cluster, at most 8 inputs to a tie cell, and every output is open. A
+spare flop's clock is tied low and its reset held, so it is on no clock tree
+and no scan chain. The cells of cluster NN are named ``spare_NN_<cell>_<k>``,
+its tie cells ``spare_NN_tie_<k>`` and their nets ``spare_NN_tie_net_<k>``.
+Every spare lies within 70 um of its cluster's point, which ``make
+spares-LEVEL`` checks on each ECO layout.
+
+.. list-table:: Cluster points of ``gccd_lane`` (lane coordinates, unmirrored)
+   :header-rows: 1
+
+   * - Clusters
+     - x (um)
+     - y (um)
+   * - grid, 7 x 7
+     - 107.14, 311.83, 516.51, 721.20, 925.89, 1130.57, 1335.26
+     - 110.16, 322.92, 535.68, 748.44, 961.20, 1173.96, 1386.72. In the two
+       outer columns at each side, which lie under the banks, the first row
+       is at 167.56 and the last at 1329.32, outside the banks' halos.
+   * - lane control (``u_ctrl``)
+     - 960.77, 1067.15
+     - 793.41, 899.79
+
+In the strip a lane point (x, y) lies at (X + x, 3.78 + y) in lanes 0 and 1,
+and at (X + 1442.40 - x, 3.78 + y) in the mirrored lanes 2 and 3, where X is
+the lane's lower-left x (40.32, 1523.04, 3965.76 and 5448.48 um).
+
+.. list-table:: Cluster points of ``gccd`` (strip coordinates, top region only)
+   :header-rows: 1
+
+   * - Clusters
+     - x (um)
+     - y (um)
+   * - grid, pin channel
+     - 3465.60
+     - 113.13, 331.83, 550.53, 769.23, 987.93, 1206.63, 1425.33
+   * - grid, other columns
+     - 3065.47, 3265.54, 3665.66, 3865.73
+     - 167.56 (between the staging SRAMs of a pair), 550.53, 769.23, 987.93,
+       1277.36 (between the reorder SRAMs of a pair)
+   * - dispatch (``u_dispatch``)
+     - 3412.53, 3521.88
+     - 437.54, 515.57
+   * - collection and reorder (``u_collect``)
+     - 3415.21, 3524.56
+     - 861.16, 970.51
+   * - APB registers (``u_apb_regs``)
+     - 3703.10, 3812.45
+     - 1068.58, 1277.36
+
+A fix takes a spare into use by changing Metal1 to Metal5 and Via1 to Via4
+only. Every layer up to Cont stays, so the base masks are reused. TopVia1 and
+TopMetal1 carry the power grid and stay as they are, and TopMetal2 belongs to
+the chip. The fix opens the spare's inputs from its tie net at the pins, wires
+its inputs and output, and reroutes only the nets that it changes. The other
+inputs of that tie cell stay tied, and a tie cell left with no input is
+harmless. A spare drives up to about 290 um of route at 155 MHz without a
+buffer (specification, section Spare cells), so a fix should take a spare
+from the nearest cluster. The fix's own sign-off must keep the base layers of
+this release's final layout.
+
+A spare flop needs three more connections. Its CLK moves from the tie net to
+the nearest leaf net of the level's clock tree (a ``clkbuf_leaf_*`` output).
+This adds a sink of 2.7 fF and its wire to that leaf, so skew and hold of that
+leaf's registers must be timed again. RESET_B goes to the core reset net that
+its neighbouring flops share. To join a scan chain, SCE goes to the nearest
+scan_en net, and the flop is put behind a neighbouring chain flop: its SCD
+takes that flop's Q, and the SCD of the flop that followed takes the spare's
+Q. The chain then grows by one flop, so the chain lengths in the
+specification, the scan shift check and the tester's patterns change with
+it. A spare flop left off the chains keeps SCE tied low and is not covered by
+the scan test.
+
+
 Left to the chip
 ================
 
