@@ -1067,7 +1067,10 @@ region and never lie over a lane.
      - 10,402
      - 3.4%
 
-The lane's utilization goes from 69.8% to 70.5%, within the ECO's bound of
+The top's spares stand at 3.4% of its own cells because the reach, not the
+count, sets its grid. Counted over the whole decoder, the top with its four
+lanes, the 3,514 spares are 1.3% of the standard cells. The ECO lane's
+utilization with its spares is 70.7% (run r09), within the ECO's bound of
 72%. The top's spares take 0.1% of its core.
 
 ``make spares-LEVEL`` holds each ECO layout to the plan that its ECO writes

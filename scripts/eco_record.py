@@ -83,12 +83,25 @@ def long_nets(path):
     return nets
 
 
+def correlation_rows(path):
+    if not path.is_file():
+        fail(f"missing correlation table {path}")
+    rows = re.findall(r"^(\d+)\s+(clk|asynchronous|\S+)\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([-+][\d.]+)"
+                      r"\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+\d+\s*$", path.read_text(), re.M)
+    if len(rows) != 10:
+        fail(f"{len(rows)} forced paths read from {path}, not 10")
+    return [(number, group, start.split("$")[0], end.split("$")[0], signoff, flow, difference)
+            for number, group, start, end, signoff, flow, difference in rows]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", required=True, help="the run's name in runs/")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--correlation-before", default="runs/reports/eco_paths_{level}_r08.txt",
+                        help="the flow-against-sign-off table of the release before, LEVEL as {level}")
     args = parser.parse_args()
     build = Path(args.build)
 
@@ -101,7 +114,10 @@ def main():
         f"Both designs of both levels come from commit {args.commit}, built from a clean checkout",
         f"by ``make signoff`` in run {args.run}. Timing is the sign-off command's, frozen against ECO,",
         "with the installed kit for the frozen design and the updated kit (12% more wire",
-        "capacitance on Metal1 to Metal5) for the ECO.",
+        "capacitance on Metal1 to Metal5) for the ECO. The frozen design's Liberty is the flow",
+        "platform's copy of the cells, and the updated kit's is made from the kit's own, a later",
+        "revision whose input pins carry capacitance ranges. So part of the setup difference below",
+        "comes from the Liberty revision and not from the wire capacitance.",
         "",
     ]
 
@@ -134,7 +150,32 @@ def main():
             "Standard cells are the sign-off command's cell area. With macros adds the four bank SRAMs",
             "of the lane, and at the top its eight staging and reorder SRAMs and the four lanes, which the",
             "ECO leaves as they are. Hold repair with allowed buffers and setup repair add cells beyond",
-            "the swaps, so the growth includes them.", ""]
+            "the swaps, and so do the spare cells below, so the growth includes them.", ""]
+
+    # Spare cells
+    out += ["Spare cells", "-----------", "",
+            "The ECO places clusters of spare cells for a later metal-only fix (specification, section",
+            "Spare cells). Counts are from each level's ECO log and ``spares_plan.txt``.", ""]
+    rows = []
+    for level, label in LEVELS:
+        log = build / "eco" / level / "eco.log"
+        plan = build / "eco" / level / "spares_plan.txt"
+        if not log.is_file() or not plan.is_file():
+            fail(f"missing {log} or {plan}")
+        line = re.search(r"^spares: (\d+) clusters, (\d+) spare cells and (\d+) tie cells, ([\d.]+) um2$",
+                         log.read_text(), re.M)
+        if not line:
+            fail(f"no spare cell summary in {log}")
+        kinds = {}
+        for entry in plan.read_text().splitlines():
+            words = entry.split()
+            if words and words[0].startswith("spare_"):
+                kinds[words[1]] = kinds.get(words[1], 0) + 1
+        if sum(kinds.values()) != int(line.group(1)):
+            fail(f"{plan} holds {sum(kinds.values())} clusters, {log} {line.group(1)}")
+        where = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
+        rows.append((label, line.group(1), where, line.group(2), line.group(3), f"{float(line.group(4)):,.0f}"))
+    out += [table(("level", "clusters", "where", "spare cells", "tie cells", "area (um2)"), rows), ""]
 
     # Sign-off timing
     out += ["Sign-off timing", "---------------", ""]
@@ -160,6 +201,25 @@ def main():
         out += ["Worst slack in ns. Every slack is positive, so every total negative slack is 0.", ""]
     out += [table(("level", "design", "mode", "setup slow", "hold slow", "setup fast", "hold fast"), rows), ""]
     out += ["Sign-off verdicts: " + ", ".join(f"{name} {verdict}" for name, verdict in verdicts) + ".", ""]
+
+    # Flow against sign-off
+    out += ["Flow against sign-off", "---------------------", "",
+            "Sign-off's ten worst max-delay paths of each ECO level at the slow corner in func mode,",
+            "each forced pin by pin through the flow's own view of the same layout (``make",
+            "correlation-eco-LEVEL``). Up to release 1.0.1 the flow's updated Liberty came from the flow",
+            "platform's older copy of the cells, whose input pins carry no capacitance ranges, and the",
+            "flow read these paths 0.08 to 0.20 ns faster than sign-off. Since release 1.1 both read the",
+            "same file. The flow's extraction then still differs by up to 0.06 ns, mostly from sign-off's",
+            "higher via resistance on long nets, so the ECO's last setup repair aims at the goal's 0.2 ns",
+            "plus that 0.06 ns, rounded up to 0.3 ns. A positive difference is the flow's optimism (ns).", ""]
+    for level, label in LEVELS:
+        rows = []
+        for when, path in (("before", Path(args.correlation_before.format(level=level))),
+                           ("after", build / "correlation" / "eco" / f"{level}.txt")):
+            for number, group, start, end, signoff, flow, difference in correlation_rows(path):
+                rows.append((when, number, group, start, end, signoff, flow, difference))
+        out += [f"{label.capitalize()}:", "",
+                table(("release", "#", "group", "startpoint", "endpoint", "sign-off", "flow", "difference"), rows), ""]
 
     # Flat timing
     out += ["Flat timing", "-----------", "",
