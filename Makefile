@@ -303,7 +303,18 @@ spares-selftest: $(ECO)/gccd_lane/7_final.def scripts/check_spares.py
 	$(PYTHON) scripts/check_spares.py --level gccd_lane --plan $(ECO)/gccd_lane/spares_plan.txt --def $(ECO)/gccd_lane/7_final.def \
 	  --lef $(SPARES_LEF) --selftest $(ECO)/spares_selftest
 spares: spares-gccd_lane spares-gccd
-.PHONY: spares spares-gccd_lane spares-gccd spares-selftest
+
+# Maps of the spares: lane at 2 um a pixel, strip at 4
+SPARES_MAP_SCALE_gccd_lane := 2
+SPARES_MAP_SCALE_gccd := 4
+$(ECO)/gccd_lane/gccd_lane_spares.png $(ECO)/gccd/gccd_spares.png: $(ECO)/%_spares.png: scripts/spares_map.py
+	$(PYTHON) scripts/spares_map.py --def $(ECO)/$(notdir $*)/7_final.def --lef $(SPARES_LEF) \
+	  --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef --lef $(ECO_LANE)/gccd_lane.lef \
+	  --scale $(SPARES_MAP_SCALE_$(notdir $*)) --output $@
+$(ECO)/gccd_lane/gccd_lane_spares.png: $(ECO)/gccd_lane/7_final.def
+$(ECO)/gccd/gccd_spares.png: $(ECO)/gccd/7_final.def $(ECO_LANE)/gccd_lane.lef
+spares-map: $(ECO)/gccd_lane/gccd_lane_spares.png $(ECO)/gccd/gccd_spares.png
+.PHONY: spares spares-gccd_lane spares-gccd spares-selftest spares-map
 
 # Hand-off views
 # For the frozen and the ECO design of each level: GDS, netlist, LEF, Liberty at slow, typical and
@@ -465,7 +476,7 @@ SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-fina
                   margins margins-eco handoff views-gccd views-eco-gccd fill-rule \
                   correlation-eco-gccd_lane correlation-eco-gccd correlation-eco-selftest
 signoff:
-	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png
+	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png spares-map
 	@failed=0; \
 	for step in signoff-eco-gccd_lane signoff-eco-gccd signoff-gccd_lane signoff-gccd; do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \
