@@ -16,19 +16,19 @@ gccd,timed_endpoints,12460
 gccd,wire_length_um,1.29932e+06
 gccd_eco,aspect_ratio,4.50037
 gccd_eco,bench_codeword_interval,580
-gccd_eco,cell_area_um2,246557
+gccd_eco,cell_area_um2,259113
 gccd_eco,core_area_um2,1.05963e+07
 gccd_eco,die_area_um2,1.0675e+07
 gccd_eco,excepted_endpoints,2046
 gccd_eco,exceptions,10
-gccd_eco,hold_slack_ns,0.041544
+gccd_eco,hold_slack_ns,0.055872
 gccd_eco,max_delays_ns,66.45
 gccd_eco,period_ns,6.45
-gccd_eco,power_mw,263.328
-gccd_eco,setup_slack_ns,0.359164
+gccd_eco,power_mw,263.571
+gccd_eco,setup_slack_ns,0.363312
 gccd_eco,synth_cells,6711
 gccd_eco,timed_endpoints,12460
-gccd_eco,wire_length_um,1.34066e+06
+gccd_eco,wire_length_um,1.36984e+06
 gccd_lane,bench_decoder_units,1
 gccd_lane,bench_lane_cycles,2483
 gccd_lane,cell_area_um2,1.25861e+06
