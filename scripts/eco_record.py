@@ -200,7 +200,15 @@ def main():
     else:
         out += ["Worst slack in ns. Every slack is positive, so every total negative slack is 0.", ""]
     out += [table(("level", "design", "mode", "setup slow", "hold slow", "setup fast", "hold fast"), rows), ""]
-    out += ["Sign-off verdicts: " + ", ".join(f"{name} {verdict}" for name, verdict in verdicts) + ".", ""]
+    out += ["Sign-off verdicts of the whole runs: " + ", ".join(f"{name} {verdict}" for name, verdict in verdicts) + ".", ""]
+    releases = []
+    for level, _ in LEVELS:
+        for name in (level, f"{level}_eco"):
+            path = build / "signoff_release" / name / "report.json"
+            if path.is_file():
+                releases.append(f"{name} {read_report(path)[0]}")
+    if releases:
+        out += ["Release runs (``signoff run --release``) on the same build: " + ", ".join(releases) + ".", ""]
 
     # Flow against sign-off
     out += ["Flow against sign-off", "---------------------", "",
@@ -208,7 +216,7 @@ def main():
             "each forced pin by pin through the flow's own view of the same layout (``make",
             "correlation-eco-LEVEL``). Up to release 1.0.1 the flow's updated Liberty came from the flow",
             "platform's older copy of the cells, whose input pins carry no capacitance ranges, and the",
-            "flow read these paths 0.08 to 0.20 ns faster than sign-off. Since release 1.1 both read the",
+            "flow read the register-to-register paths 0.08 to 0.20 ns faster than sign-off. Since release 1.1 both read the",
             "same file. The flow's extraction then still differs by up to 0.06 ns, mostly from sign-off's",
             "higher via resistance on long nets, so the ECO's last setup repair aims at the goal's 0.2 ns",
             "plus that 0.06 ns, rounded up to 0.3 ns. A positive difference is the flow's optimism (ns).", ""]
