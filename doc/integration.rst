@@ -341,7 +341,8 @@ The ECO design is the frozen one after the late kit update. Every instance of
 a banned cell (the delay-gate cells, the single-drive XOR2, XNOR2 and 2:1 mux,
 and the largest buffer) is swapped for an allowed one, and its timing,
 Liberty views and SPEF carry the 12% higher wire capacitance of Metal1 to
-Metal5. Its views therefore belong with the updated kit.
+Metal5. It also carries the spare cells below. Its views therefore belong with
+the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -360,18 +361,22 @@ Metal5. Its views therefore belong with the updated kit.
      - PASS, release PASS
    * - ``eco/gccd_lane``
      - ``signoff/gccd_lane_eco.toml``
-     - 7dcfa48
+     - f56ca42
      - PASS, release PASS
    * - ``eco/gccd``
      - ``signoff/gccd_eco.toml``
-     - 7dcfa48
-     - PASS, release PASS
+     - f56ca42
+     - PASS but for the record check, release PASS after the record was
+       renewed
 
-The layouts are those of commit 7dcfa48 (run r06), and a clean checkout of commit fb29e36
-rebuilt them exactly in run r08 (release 1.0.1), whose whole sign-off runs gave SIGNOFF PASS
-for all four, the lanes with the kit's extra DRC rules. The release runs are those of run
-r06 (lanes) and run r07 (tops, commit df603a7), each SIGNOFF PASS. ``make handoff`` in
-run r08 wrote the views of every row from that build.
+The frozen layouts are those of commit 7dcfa48 (run r06), and clean checkouts of commits
+fb29e36 (run r08, release 1.0.1) and f56ca42 (run r09, release 1.1) rebuilt them exactly. The
+ECO layouts with their spares are those of run r09, whose whole sign-off runs gave SIGNOFF PASS
+for the ECO lane, with the kit's extra DRC rules, and failed the ECO top on the record check
+alone: the spares had moved its cell area by 5.1%. The top's figures were then recorded again
+on the same build. The frozen design's release runs are those of run r06 (lane) and run r07
+(top, commit df603a7), and the ECO design's those of run r09. ``make handoff`` in run r09
+wrote the views of every row from that build.
 
 .. list-table:: Timing of the hand-off views
    :header-rows: 1
@@ -381,16 +386,16 @@ run r08 wrote the views of every row from that build.
      - ECO
    * - setup slack, func, slow (ns)
      - +0.487 and +0.453
-     - +0.352 and +0.359
+     - +0.334 and +0.363
    * - hold slack, fast (ns)
      - +0.096 and +0.075
-     - +0.083 and +0.042
+     - +0.095 and +0.056
    * - setup slack, shift, slow (ns)
      - +28.20 and +24.36
-     - +28.03 and +23.94
+     - +28.07 and +23.92
    * - flat timing across the strip, func, setup slow / hold fast (ns)
      - +0.473 / +0.031
-     - +0.459 / +0.018
+     - +0.441 / +0.001
 
 The LEF and Liberty of ``gccd`` are abstracts written from its signed-off
 database. Sign-off checks the lane's abstracts as macros of the top. The top's
@@ -425,6 +430,17 @@ and no scan chain. The cells of cluster NN are named ``spare_NN_<cell>_<k>``,
 its tie cells ``spare_NN_tie_<k>`` and their nets ``spare_NN_tie_net_<k>``.
 Every spare lies within 70 um of its cluster's point, which ``make
 spares-LEVEL`` checks on each ECO layout.
+
+.. figure:: gccd_lane_spares.png
+
+   Spare cells of the ECO lane (red, tie cells orange) among its cells (grey)
+   and bank SRAMs (blue), drawn by ``scripts/spares_map.py`` (``make
+   spares-map``) from the final DEF of run r09.
+
+.. figure:: gccd_spares.png
+
+   Spare cells of the ECO top in the top region between lanes 1 and 2, drawn
+   the same way. The lanes (blue) hold their own spares.
 
 .. list-table:: Cluster points of ``gccd_lane`` (lane coordinates, unmirrored)
    :header-rows: 1

@@ -5,7 +5,8 @@ One row per run that reached a stage. Setup figures are at the slow corner in
 func mode; before the clock tree they use ideal clocks and placement parasitics.
 Records of the runs that decided something are in the files named in the last
 column. Runs r07 (``r07_closure``) and r08 (``r08_release_1_0_1``) made sign-off runs on
-the release-1 layouts only, so they have no rows of their own. ``signoff.csv`` holds the main figures of the last recorded sign-off run
+the release-1 layouts only, so they have no rows of their own. Run r09 (``r09_release_1_1``)
+rebuilt the ECO of both levels with spare cells; its frozen layouts are release 1's. ``signoff.csv`` holds the main figures of the last recorded sign-off run
 of each level, as ``signoff run --record`` writes them, and the sign-off
 command's record check compares every later run with it. ``reports/`` holds
 excerpts of the sign-off, flat timing and tree reports, each headed by the
@@ -202,3 +203,25 @@ layouts, and the file's history in the repository holds the earlier ones.
      - 0
      - 10,675,018 die
      - r06_release
+   * - release-1.1 ECO
+     - f56ca42
+     - lane, D = 1, kit update, spares
+     - ECO, final (GDS), whole sign-off run
+     - +0.457
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,510,647 (cells and SRAMs, 71%)
+     - r09_release_1_1
+   * - release-1.1 ECO
+     - f56ca42
+     - top, D = 1, kit update, spares
+     - ECO, final (GDS), whole sign-off run
+     - +0.420
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 10,675,018 die
+     - r09_release_1_1

@@ -20,7 +20,12 @@ def read_report(path):
     if not path.is_file():
         fail(f"missing sign-off report {path}")
     report = json.loads(path.read_text())
-    return report["verdict"], report["figures"]
+    verdict = report["verdict"]
+    failed = [name for name, check in report["checks"].items()
+              if isinstance(check, dict) and str(check.get("status", "")).lower() == "fail"]
+    if failed:
+        verdict += f" ({', '.join(failed)} failed)"
+    return verdict, report["figures"]
 
 
 def figure(figures, name, path):
