@@ -366,15 +366,14 @@ the updated kit.
    * - ``eco/gccd``
      - ``signoff/gccd_eco.toml``
      - f56ca42
-     - PASS but for the record check, release PASS after the record was
-       renewed
+     - PASS after the record was renewed, release PASS
 
 The frozen layouts are those of commit 7dcfa48 (run r06), and clean checkouts of commits
 fb29e36 (run r08, release 1.0.1) and f56ca42 (run r09, release 1.1) rebuilt them exactly. The
 ECO layouts with their spares are those of run r09, whose whole sign-off runs gave SIGNOFF PASS
 for the ECO lane, with the kit's extra DRC rules, and failed the ECO top on the record check
 alone: the spares had moved its cell area by 5.1%. The top's figures were then recorded again
-on the same build. The frozen design's release runs are those of run r06 (lane) and run r07
+on the same build, and its whole run there gave SIGNOFF PASS. The frozen design's release runs are those of run r06 (lane) and run r07
 (top, commit df603a7), and the ECO design's those of run r09. ``make handoff`` in run r09
 wrote the views of every row from that build.
 

@@ -155,8 +155,11 @@ After the record was renewed, the ECO levels' release runs ran on the same build
 the other: ``signoff run signoff/gccd_eco.toml --release`` gave SIGNOFF PASS with 33 checks
 (``reports/signoff_gccd_eco_r09_release.txt``), its record check now within 2%, and
 ``signoff run signoff/gccd_lane_eco.toml --release`` gave SIGNOFF PASS with 31 checks
-(``reports/signoff_gccd_lane_eco_r09_release.txt``). They took 37 and 47 minutes. The
-frozen design's release runs are those of r06 and r07.
+(``reports/signoff_gccd_lane_eco_r09_release.txt``). They took 37 and 47 minutes. A last
+whole run of the ECO top on the same build, ``signoff run signoff/gccd_eco.toml``, then gave
+SIGNOFF PASS with 33 checks, the record check included, in 37 minutes
+(``reports/signoff_gccd_eco_r09_rerun.txt``). The frozen design's release runs are those of
+r06 and r07.
 
 CI rehearsal
 ------------
@@ -170,6 +173,12 @@ What was not run or stays open
 ------------------------------
 
 * The strip's DRC with the kit's extra rules (run r08, ``signoff/pending``).
+* The clean-checkout ``make signoff`` itself ended with status 2 on the ECO top's record
+  check. No second clean run of the final commit was made; the ECO top's whole run and release
+  run above passed on the same build with the renewed record.
+* Flat timing of the ECO design keeps 1 ps of hold at the fast corner, from ``det_valid`` to
+  ``u_ingress.high_beat``, with the flow's nominal extraction (release 1.0.1: +0.018 ns). The
+  ECO top's sign-off reads +0.056 ns.
 * The flow-against-sign-off record covers setup at the slow corner, not hold.
 * The input delays of the flow and sign-off refer to different registers (above).
 * The frozen design's release runs were not repeated. Its layouts, netlists, benches and

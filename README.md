@@ -24,7 +24,8 @@ ECO lane (31 checks), the lane (30) and the top (32), the last two with release 
 figures. The ECO top passed 32 checks and failed the record check alone, since its spares
 moved its cell area by 5.1%, past the record's 2%. Its figures were recorded again on that
 build, and the release runs of both ECO levels, `signoff run --release` on the same build, gave
-SIGNOFF PASS (ECO lane 31 checks, ECO top 33). All 30 own checks passed. The commits after
+SIGNOFF PASS (ECO lane 31 checks, ECO top 33), as did a last whole run of the ECO top (33).
+All 30 own checks passed. The commits after
 f56ca42 change records, documents, the record generator and the spare-cell map only. The lanes' DRC ran the kit's extra rules
 (0 markers), the tops' the main rules only (see Known limits). The specification is
 `doc/specification.rst`, the notes for chip integration `doc/integration.rst`, and the record of
