@@ -54,6 +54,8 @@ ECO_ENVIRONMENT := FLOW_HOME=$(abspath $(KIT_UPDATE))/flow GCCD_BANNED=$(BANNED)
 
 include tools/tools.mk
 include tools/correlation.mk
+-include eco/metal_fix.mk
+-include eco/metal_fix_stage.mk
 
 # Layout scripts. A stage script counts for its own stage, and every other script in flow/ for all.
 STAGES := floorplan pdn place cts route final
