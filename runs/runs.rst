@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage. Setup figures are at the slow corner in
 func mode; before the clock tree they use ideal clocks and placement parasitics.
 Records of the runs that decided something are in the files named in the last
-column. Runs r07 (``r07_closure``) and r08 (``r08_release_1_0_1``) made sign-off runs on
+column. `releases.rst <releases.rst>`_ says what each release changed and which runs made it.
+Runs r07 (``r07_closure``) and r08 (``r08_release_1_0_1``) made sign-off runs on
 the release-1 layouts only, so they have no rows of their own. Run r09 (``r09_release_1_1``)
 rebuilt the ECO of both levels with spare cells; its frozen layouts are release 1's. ``signoff.csv`` holds the main figures of the last recorded sign-off run
 of each level, as ``signoff run --record`` writes them, and the sign-off
