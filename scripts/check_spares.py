@@ -40,13 +40,20 @@ def read_lef(path, macros):
         elif words[0] == "SIZE" and pin is None:
             macro["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
-            pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "rects": []}
+        elif pin is not None and words[0] == "RECT" and len(words) >= 5:
+            pin["rects"].append(tuple(float(word) for word in words[1:5]))
         elif pin is not None and words[0] == "DIRECTION":
             pin["direction"] = words[1]
         elif pin is not None and words[0] == "USE":
             pin["use"] = words[1].rstrip(";")
         elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin["name"]:
             if pin["use"] not in ("POWER", "GROUND"):
+                if pin["rects"]:
+                    rects = pin["rects"]
+                    macro.setdefault("pins", {})[pin["name"]] = (
+                        (min(rect[0] for rect in rects) + max(rect[2] for rect in rects)) / 2,
+                        (min(rect[1] for rect in rects) + max(rect[3] for rect in rects)) / 2)
                 if pin["direction"] == "INPUT":
                     macro["inputs"].add(pin["name"])
                 elif pin["direction"] == "OUTPUT":
@@ -91,11 +98,21 @@ def read_def(path):
         fields = entry.split()
         if len(fields) < 3 or fields[0] != "-":
             continue
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         components[fields[1]] = {"master": fields[2], "status": place.group(1) if place else None,
-                                 "location": (int(place.group(2)) / dbu, int(place.group(3)) / dbu) if place else None}
+                                 "location": (int(place.group(2)) / dbu, int(place.group(3)) / dbu) if place else None,
+                                 "orientation": place.group(4) if place else None}
     if len(components) != int(section.group(1)):
         raise CheckError(f"{path} declares {section.group(1)} components and holds {len(components)}")
+    ports = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        fields = entry.split()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        if len(fields) > 1 and fields[0] == "-":
+            ports[fields[1]] = {"location": (int(place.group(1)) / dbu, int(place.group(2)) / dbu) if place else None,
+                                "direction": direction.group(1) if direction else None}
     section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         raise CheckError(f"no NETS section in {path}")
@@ -110,16 +127,44 @@ def read_def(path):
         nets[head.group(1)] = {"pins": connections, "use": use.group(1) if use else "SIGNAL"}
     if len(nets) != int(section.group(1)):
         raise CheckError(f"{path} declares {section.group(1)} nets and holds {len(nets)}")
-    return components, nets
+    return components, nets, ports
 
 
-def check(plan_path, def_path, lef_paths, level):
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_connections(path):
+    """Pins that a metal fix sets, as instance, pin and net with the escapes removed."""
+    connections = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise CheckError(f"{path}:{number}: not INSTANCE PIN NET: {line}")
+        instance, pin, net = (plain(word) for word in words)
+        if (instance, pin) in connections:
+            raise CheckError(f"{path}:{number}: {instance}/{pin} is listed twice")
+        connections[(instance, pin)] = net
+    if not connections:
+        raise CheckError(f"no connections in {path}")
+    return connections
+
+
+# Offset of a point of the master in a placed cell, by DEF orientation
+def pin_offset(orientation, x, y, width, height):
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orientation]
+
+
+def check(plan_path, def_path, lef_paths, level, fix=None):
     macros = {}
     for path in lef_paths:
         read_lef(path, macros)
     plan = read_plan(plan_path)
     clusters = plan["clusters"]
-    components, nets = read_def(def_path)
+    components, nets, ports = read_def(def_path)
     failures = []
 
     # Plan against the specification
@@ -161,7 +206,75 @@ def check(plan_path, def_path, lef_paths, level):
         for master in sorted(set(found.get(cluster_name, {})) - set(cluster["mix"])):
             failures.append(f"{cluster_name} holds {master}, which the plan leaves out")
 
+    # Spares in use
+    connections = read_connections(fix) if fix else {}
+    used = {}
+    by_plain = {plain(name): name for name in components}
+    for (instance, pin), net in sorted(connections.items()):
+        if instance not in by_plain:
+            failures.append(f"the fix names {instance}, which the layout lacks")
+            continue
+        actual = pin_net.get((by_plain[instance], pin))
+        if actual is None or plain(actual) != net:
+            failures.append(f"{instance}/{pin} is on {plain(actual) if actual else 'no net'}, the fix puts it on {net}")
+        if instance.startswith("spare_"):
+            used.setdefault(by_plain[instance], set()).add(pin)
+
+    def place(instance, pin):
+        if instance == "PIN":
+            return ports.get(pin, {}).get("location")
+        value = components.get(instance)
+        macro = macros.get(value["master"]) if value else None
+        if macro is None or value["location"] is None or pin not in macro.get("pins", {}):
+            return None
+        x, y = pin_offset(value["orientation"], *macro["pins"][pin], *macro["size"])
+        return value["location"][0] + x, value["location"][1] + y
+
+    def drives(instance, pin):
+        if instance == "PIN":
+            return ports.get(pin, {}).get("direction") == "INPUT"
+        macro = macros.get(components[instance]["master"]) if instance in components else None
+        return macro is not None and pin in macro["outputs"]
+
+    tie_outputs = {(name, TIE_MASTERS[value["master"]]) for name, value in components.items()
+                   if value["master"] in TIE_MASTERS}
+    for name, listed in sorted(used.items()):
+        master = components[name]["master"]
+        if master not in macros:
+            continue
+        macro = macros[master]
+        for pin in sorted(listed - macro["inputs"] - macro["outputs"]):
+            failures.append(f"the fix lists {name}/{pin}, which a {master} lacks")
+        farthest, where = 0.0, "no other pin"
+        for pin in sorted(listed & (macro["inputs"] | macro["outputs"])):
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            others = [connection for connection in nets[net]["pins"] if connection != (name, pin)]
+            if pin in macro["outputs"]:
+                drivers = [connection for connection in others if drives(*connection)]
+                if len(drivers) == len(others):
+                    failures.append(f"{name}/{pin} drives {plain(net)}, which has no load")
+                if drivers:
+                    failures.append(f"{name}/{pin} shares {plain(net)} with the driver {plain(drivers[0][0])}/{drivers[0][1]}")
+            elif any(connection in tie_outputs for connection in others):
+                failures.append(f"{name}/{pin} is listed, but {plain(net)} is a tie net")
+            here = place(name, pin)
+            for instance, other in others:
+                there = place(instance, other)
+                if here is None or there is None:
+                    failures.append(f"no pin place for {name}/{pin} or {plain(instance)}/{other} to measure with")
+                    continue
+                distance = abs(here[0] - there[0]) + abs(here[1] - there[1])
+                if distance > farthest:
+                    farthest, where = distance, f"{pin} on {plain(net)} to {plain(instance)}/{other}"
+        print(f"in use: {name} ({master}), {len(listed)} pins, farthest {farthest:.1f} um ({where}), "
+              f"reach {plan['reach']:.0f} um")
+        if farthest > plan["reach"]:
+            failures.append(f"{name} reaches {farthest:.1f} um ({where}), beyond the reach of {plan['reach']:.0f} um")
+
     # Inputs tied, outputs unread
+    # A spare in use keeps this rule on the pins that the fix leaves alone.
     ties = {name for name, value in spares.items() if value["master"] in TIE_MASTERS}
     flops = sorted(name for name, value in spares.items() if "df" in value["master"])
     clock_pins = 0
@@ -179,7 +292,8 @@ def check(plan_path, def_path, lef_paths, level):
                 if SPARE_NAME.match(instance) is None or SPARE_NAME.match(instance).group(1) != cluster:
                     failures.append(f"tie {name} also drives {instance}/{pin}, outside its cluster")
             continue
-        for pin in sorted(macro["inputs"]):
+        listed = used.get(name, set())
+        for pin in sorted(macro["inputs"] - listed):
             net = pin_net.get((name, pin))
             drivers = []
             if net:
@@ -191,7 +305,7 @@ def check(plan_path, def_path, lef_paths, level):
                 failures.append(f"{name}/{pin} is on the clock net {net}")
             elif pin == "CLK":
                 clock_pins += 1
-        for pin in sorted(macro["outputs"]):
+        for pin in sorted(macro["outputs"] - listed):
             net = pin_net.get((name, pin))
             if net is None:
                 continue
@@ -201,13 +315,12 @@ def check(plan_path, def_path, lef_paths, level):
                                 + (f" and {len(readers) - 1} more" if len(readers) > 1 else ""))
 
     # Scan chains and clock tree
-    chained = [name for name in flops
-               if pin_net.get((name, "SCE")) is None or pin_net.get((name, "SCE")) not in
-               {pin_net.get((tie, TIE_MASTERS[components[tie]["master"]])) for tie in ties}]
+    tie_nets = {pin_net.get((tie, TIE_MASTERS[components[tie]["master"]])) for tie in ties}
+    chained = [name for name in flops if name not in used and pin_net.get((name, "SCE")) not in tie_nets]
     if chained:
         failures.append(f"{len(chained)} spare flops with a scan enable that no tie cell drives, such as {chained[0]}")
     clock_nets = [net for net, value in nets.items() if value["use"] == "CLOCK"
-                  and any(instance in spares for instance, _ in value["pins"])]
+                  and any(instance in spares and pin not in used.get(instance, set()) for instance, pin in value["pins"])]
     if clock_nets:
         failures.append(f"{len(clock_nets)} clock nets reach a spare, such as {clock_nets[0]}")
 
@@ -265,6 +378,9 @@ def check(plan_path, def_path, lef_paths, level):
     print(f"{len(logic)} spare cells and {len(ties)} tie cells, {area:.1f} um2, "
           f"{100.0 * len(logic) / max(cells - len(spares), 1):.2f}% of the {cells - len(spares)} other standard cells")
     print(f"{len(flops)} spare flops, {clock_pins} clock pins tied")
+    if fix:
+        print(f"{len(used)} spares in use, {sum(1 for name in used if name in flops)} of them flops, "
+              f"and {len({instance for instance, _ in connections}) - len(used)} other cells with pins moved")
     return failures
 
 
@@ -272,12 +388,14 @@ def selftest(arguments, folder):
     """The check must fail on a copy with one spare missing and on one with a spare output wired."""
     folder.mkdir(parents=True, exist_ok=True)
     text = Path(arguments.def_file).read_text(errors="replace")
-    components, nets = read_def(arguments.def_file)
+    components, nets, _ = read_def(arguments.def_file)
     macros = {}
     for path in arguments.lef:
         read_lef(path, macros)
+    connections = read_connections(arguments.fix) if arguments.fix else {}
+    used = {instance for instance, _ in connections if instance.startswith("spare_")}
     victim = sorted(name for name, value in components.items()
-                    if name.startswith("spare_") and value["master"] not in TIE_MASTERS)[0]
+                    if name.startswith("spare_") and value["master"] not in TIE_MASTERS and name not in used)[0]
     master = components[victim]["master"]
     cluster = SPARE_NAME.match(victim).group(1)
     planned = sum(1 for name, value in components.items()
@@ -311,16 +429,46 @@ def selftest(arguments, folder):
         raise CheckError(f"could not change {cluster}'s mix in a copy of the plan")
     (folder / "short_plan.txt").write_text(short_plan)
 
+    # A spare in use with one listed input back on a tie net of its cluster
+    tied_case = []
+    if arguments.fix:
+        pin_net = {(instance, pin): net for net, value in nets.items() for instance, pin in value["pins"]}
+        spare, pin = next((instance, pin) for instance, pin in sorted(connections)
+                          if instance in used and pin in macros[components[instance]["master"]]["inputs"])
+        listed_net = pin_net[(spare, pin)]
+        cluster_ties = sorted((len(value["pins"]), net) for net, value in nets.items()
+                              if any(instance.startswith(SPARE_NAME.match(spare).group(1) + "_")
+                                     and instance in components and components[instance]["master"] in TIE_MASTERS
+                                     for instance, _ in value["pins"]))
+        tie_net = cluster_ties[0][1]
+        connection = re.compile(r"\(\s*" + re.escape(spare) + r"\s+" + re.escape(pin) + r"\s*\)")
+        section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+        entries = re.split(r"(?<=;)\n", section.group(1))
+        moved = 0
+        for index, entry in enumerate(entries):
+            head = re.match(r"\s*- (\S+) ", entry)
+            if head and head.group(1) == listed_net and connection.search(entry.split("+")[0]):
+                entries[index] = connection.sub("", entry, count=1)
+                moved += 1
+            elif head and head.group(1) == tie_net:
+                entries[index] = entry[:head.end()] + f"( {spare} {pin} ) " + entry[head.end():]
+                moved += 1
+        if moved != 2:
+            raise CheckError(f"could not put {spare}/{pin} back on {tie_net} in the copy")
+        (folder / "tied.def").write_text(text[:section.start(1)] + "\n".join(entries) + text[section.end(1):])
+        tied_case = [("tied", folder / "tied.def", arguments.plan, f"{spare}/{pin} is on {plain(tie_net)}, the fix puts it on")]
+
     cases = [("clean", Path(arguments.def_file), arguments.plan, None),
              ("missing", folder / "missing.def", arguments.plan,
               f"{cluster} holds {planned - 1} {master}, the plan {planned}"),
              ("wired", folder / "wired.def", arguments.plan, f"{victim}/{output} is read by"),
              ("short-plan", Path(arguments.def_file), str(folder / "short_plan.txt"),
-              f"{cluster}'s planned mix differs from the specification's")]
+              f"{cluster}'s planned mix differs from the specification's")] + tied_case
     faults = []
     for case, path, plan_path, expected in cases:
         command = [sys.executable, __file__, "--level", arguments.level, "--plan", plan_path, "--def", str(path)] \
-            + [item for lef in arguments.lef for item in ("--lef", lef)]
+            + [item for lef in arguments.lef for item in ("--lef", lef)] \
+            + (["--fix", arguments.fix] if arguments.fix else [])
         result = subprocess.run(command, capture_output=True, text=True)
         (folder / f"{case}.log").write_text(result.stdout + result.stderr)
         if expected is None:
@@ -342,12 +490,13 @@ def main():
     parser.add_argument("--plan", required=True, help="spares_plan.txt of the ECO")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions and sizes")
+    parser.add_argument("--fix", help="connections of a metal fix, one INSTANCE PIN NET a line")
     parser.add_argument("--selftest", help="folder for the damaged copies")
     arguments = parser.parse_args()
     try:
         if arguments.selftest:
             sys.exit(selftest(arguments, Path(arguments.selftest)))
-        failures = check(arguments.plan, arguments.def_file, arguments.lef, arguments.level)
+        failures = check(arguments.plan, arguments.def_file, arguments.lef, arguments.level, arguments.fix)
     except (CheckError, OSError, StopIteration, KeyError, ValueError) as error:
         print(f"failed: the check could not run: {error!r}")
         print("SPARES CHECK FAIL")
