@@ -22,22 +22,42 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
-def instance_counts(paths):
+def used_spares(path):
+    """Spare instances that a metal fix takes into use, from its INSTANCE PIN NET lines."""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) == 3 and words[0].replace("\\", "").startswith("spare_"):
+            names.add(words[0].replace("\\", ""))
+        elif words and len(words) != 3:
+            raise ValueError(f"{path}: not INSTANCE PIN NET: {line}")
+    return names
+
+
+def instance_counts(paths, fixed_module=None, used=frozenset(), seen=None):
     """Masters instantiated in each module, with their counts."""
     modules = {}
-    current = None
+    current = module = None
     for path in paths:
         for line in open(path, errors="replace"):
             words = line.split()
             if words and words[0] == "module":
-                current = modules.setdefault(re.split(r"[\s(;]", line.strip()[7:].strip())[0], {})
+                module = re.split(r"[\s(;]", line.strip()[7:].strip())[0]
+                current = modules.setdefault(module, {})
             elif words and words[0] == "endmodule":
                 current = None
             elif current is not None:
                 match = INSTANCE.match(line)
-                # Spare flops of the ECO are on no chain.
-                if match and match.group(1) not in KEYWORDS and not match.group(2).startswith("spare_"):
-                    current[match.group(1)] = current.get(match.group(1), 0) + 1
+                if not match or match.group(1) in KEYWORDS:
+                    continue
+                # Spare flops of the ECO are on no chain until a metal fix of this level takes one into use.
+                instance = match.group(2).lstrip("\\")
+                in_use = module == fixed_module and instance in used
+                if instance.startswith("spare_") and not in_use:
+                    continue
+                if in_use and seen is not None:
+                    seen[instance] = match.group(1)
+                current[match.group(1)] = current.get(match.group(1), 0) + 1
     return modules
 
 
@@ -60,6 +80,7 @@ def main():
                         help="simulator command line, {top} standing for the testbench (default $SIMULATOR)")
     parser.add_argument("--work", help="folder for the log (default build/checks/scan/LEVEL)")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--fix", help="connections of a metal fix, whose spare flops count as chain flops")
     args = parser.parse_args()
 
     name = f"scan {args.level}"
@@ -79,13 +100,25 @@ def main():
         fail(f"missing {', '.join(missing)}")
 
     # Scan flops of the level, each lane instance counted
-    modules = instance_counts(netlists)
+    used = set()
+    if args.fix:
+        try:
+            used = used_spares(args.fix)
+        except (OSError, ValueError) as error:
+            fail(f"unreadable connections: {error}")
+    seen = {}
+    modules = instance_counts(netlists, args.level, used, seen)
+    if used - set(seen):
+        fail(f"the fix uses {', '.join(sorted(used - set(seen)))}, which the netlists lack")
     if args.level not in modules:
         fail(f"no module {args.level} in the netlists")
     flops = scan_flops(modules, args.level)
     if flops == 0:
         fail("no scan flops in the netlists, so they are not stitched")
     print(f"SCAN {flops} scan flops in {', '.join(str(path) for path in netlists)}")
+    if args.fix:
+        spare_flops = sorted(name for name, master in seen.items() if SCAN_FLOP.match(master))
+        print(f"SCAN {len(spare_flops)} of them spare flops in use: {' '.join(spare_flops) or 'none'}")
 
     bench = BENCHES[args.level]
     command = shlex.split(args.simulator.replace("{top}", bench))
