@@ -495,7 +495,19 @@ def check_top_macros(report, settings, layout, macros):
                   + (f"; {'; '.join(faults[:5])}" if faults else ""))
 
 
-def check_scan(report, settings, layout, macros):
+def used_spares(path):
+    """Spare instances that a metal fix takes into use, from its INSTANCE PIN NET lines."""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words and len(words) != 3:
+            raise CheckError(f"{path}: not INSTANCE PIN NET: {line}")
+        if words and words[0].replace("\\", "").startswith("spare_"):
+            names.add(words[0].replace("\\", ""))
+    return names
+
+
+def check_scan(report, settings, layout, macros, used=frozenset()):
     components, pins, nets = layout["components"], layout["pins"], layout["nets"]
     twins = tcl_list(settings["scan_twins"])
     scan_masters = set(twins[1::2])
@@ -552,10 +564,14 @@ def check_scan(report, settings, layout, macros):
         return pin_net.get((found[0], "A"))
 
     # Spare flops of the ECO join no chain until a fix takes one into use.
-    flops = sorted(name for name, component in components.items()
-                   if component["master"] in scan_masters and not name.startswith("spare_"))
+    flops = sorted(name for name, component in components.items() if component["master"] in scan_masters
+                   and (not name.startswith("spare_") or name.replace("\\", "") in used))
+    absent = sorted(used - {name.replace("\\", "") for name in components})
+    spare_flops = [name for name in flops if name.startswith("spare_")]
     leftovers = sorted(name for name, component in components.items() if component["master"] in plain_masters)
     faults = []
+    if absent:
+        faults.append(f"the fix uses {', '.join(absent)}, which the layout lacks")
     if leftovers:
         faults.append(f"{len(leftovers)} flops without scan, such as {leftovers[0]}")
 
@@ -623,7 +639,8 @@ def check_scan(report, settings, layout, macros):
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
     report.result(not faults, "scan chains",
                   f"{len(chains)} chains of {', '.join(str(length) for length in lengths)} flops, "
-                  f"{len(flops)} scan flops" + (f"; {'; '.join(faults[:5])}" if faults else ""))
+                  f"{len(flops)} scan flops" + (f", {len(spare_flops)} of them spares in use" if used else "")
+                  + (f"; {'; '.join(faults[:5])}" if faults else ""))
 
 
 def check_layers(report, settings, layout, vias, final=False):
@@ -673,6 +690,7 @@ def main():
     parser.add_argument("--final", action="store_true", help="a routed layout, such as the ECO's")
     parser.add_argument("--final-utilization", type=float,
                         help="with --final: utilization at most this, in place of the floorplan's target")
+    parser.add_argument("--fix", help="connections of a metal fix, whose spare flops count as chain flops")
     arguments = parser.parse_args()
     final = arguments.final
 
@@ -706,9 +724,9 @@ def main():
             check_keepouts(report, settings, layout, macros)
             check_top_pins(report, settings, layout, macros)
             check_top_macros(report, settings, layout, macros)
-        check_scan(report, settings, layout, macros)
+        check_scan(report, settings, layout, macros, used_spares(arguments.fix) if arguments.fix else frozenset())
         check_layers(report, settings, layout, vias, final)
-    except (CheckError, KeyError, ValueError, AttributeError) as error:
+    except (CheckError, KeyError, ValueError, AttributeError, OSError) as error:
         print(f"FAIL {arguments.design}: the check could not run: {error!r}")
         return 1
     print(f"{'FAIL' if report.failures else 'PASS'} {arguments.design}: {report.failures} of the checks failed")
