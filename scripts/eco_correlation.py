@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flow against sign-off on the worst setup paths of an ECO level, slow corner, func mode."""
+"""Flow against sign-off on the worst paths of an ECO level, func mode: setup at the slow corner, hold at the fast one."""
 
 import argparse
 import pathlib
@@ -8,18 +8,23 @@ import shutil
 import sys
 import tempfile
 
-CORNER_REPORTS = pathlib.Path("timing/func/slow_1p08V_125C")
 PATH_COUNT = 10
+
+# Sign-off's corner, report folder, report and endpoint side of each check
+CHECKS = {
+    "setup": dict(corner="slow", reports=pathlib.Path("timing/func/slow_1p08V_125C"), report="setup.rpt", side="max"),
+    "hold": dict(corner="fast", reports=pathlib.Path("timing/func/fast_1p32V_m40C"), report="hold.rpt", side="min"),
+}
 
 ROW = re.compile(r"^\s*(?:\d+\s+)?(?:-?[\d.]+\s+){0,2}(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
 LABEL = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(?:[\^v]\s+)?(clock \S+ \((?:rise|fall) edge\)|clock source latency"
                    r"|clock network delay \((?:ideal|propagated)\)|input external delay|output external delay"
-                   r"|clock uncertainty|clock reconvergence pessimism|library (?:setup|recovery) time|max_delay)\s*$")
+                   r"|clock uncertainty|clock reconvergence pessimism|library (?:setup|recovery|hold|removal) time|max_delay)\s*$")
 TOTAL = re.compile(r"^\s*(-?[\d.]+)\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))\s*$")
-HEADER = re.compile(r"^(Path Group: .*|Path Type: max|Corner: \S+|Scene: \S+|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description"
+HEADER = re.compile(r"^(Path Group: .*|Corner: \S+|Scene: \S+|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description"
                     r"|-+|\s*\(.*\)\s*)$")
-CAPTURE_END = ("clock uncertainty", "clock reconvergence pessimism", "library setup time",
-               "library recovery time", "output external delay")
+CAPTURE_END = ("clock uncertainty", "clock reconvergence pessimism", "library setup time", "library recovery time",
+               "library hold time", "library removal time", "output external delay")
 
 
 class Mismatch(Exception):
@@ -38,8 +43,8 @@ def parse_report(path):
             continue
         if line.startswith("Startpoint: "):
             name, _, note = line[len("Startpoint: "):].partition(" ")
-            current = dict(start=name, start_note=note, end=None, group=None, arrival_rows=[], required_rows=[],
-                           section="arrival", where=where)
+            current = dict(start=name, start_note=note, end=None, group=None, side=None, arrival_rows=[],
+                           required_rows=[], section="arrival", where=where)
             paths.append(current)
             continue
         if current is None:
@@ -49,6 +54,11 @@ def parse_report(path):
             continue
         if line.startswith("Path Group: "):
             current["group"] = line[len("Path Group: "):].strip()
+        if line.startswith("Path Type: "):
+            current["side"] = line[len("Path Type: "):].strip()
+            if current["side"] not in ("max", "min"):
+                raise Mismatch(f"{where}: unknown path type {current['side']}")
+            continue
         if current["section"] == "arrival" and current["start_note"] == "" and line.startswith(" ") and line.strip().startswith("("):
             current["start_note"] = line.strip()
             continue
@@ -81,7 +91,7 @@ def parse_report(path):
             continue
         raise Mismatch(f"{where}: unparsed line: {line.strip()}")
     for item in paths:
-        if item["section"] != "done" or item["end"] is None:
+        if item["section"] != "done" or item["end"] is None or item["side"] is None:
             raise Mismatch(f"{item['where']}: path from {item['start']} ends before its slack")
         split_path(item)
     return paths
@@ -124,42 +134,53 @@ def split_path(item):
     item["capture"] = capture
     item["data"] = item["arrival"] - item["launch"]
     item["other"] = item["required"] - item["capture"]
-    if abs(item["required"] - item["arrival"] - item["slack"]) > 0.00015:
+    if item["side"] == "max" and abs(item["required"] - item["arrival"] - item["slack"]) > 0.00015:
         raise Mismatch(f"{item['where']}: required minus arrival is not the slack")
+    if item["side"] == "min" and abs(item["arrival"] - item["required"] - item["slack"]) > 0.00015:
+        raise Mismatch(f"{item['where']}: arrival minus required is not the slack")
 
 
-def signoff_paths(signoff):
-    """Sign-off's worst max-delay paths of the report, worst first, checked against its endpoint table."""
-    reports = signoff / CORNER_REPORTS
-    paths = parse_report(reports / "setup.rpt")
+def signoff_paths(signoff, check):
+    """Sign-off's worst paths of a check, worst first, checked against its endpoint table."""
+    setting = CHECKS[check]
+    reports = signoff / setting["reports"]
+    report = reports / setting["report"]
+    paths = parse_report(report)
     if len(paths) < PATH_COUNT:
-        raise Mismatch(f"{reports / 'setup.rpt'} holds {len(paths)} paths, fewer than {PATH_COUNT}")
+        raise Mismatch(f"{report} holds {len(paths)} paths, fewer than {PATH_COUNT}")
+    if any(item["side"] != setting["side"] for item in paths):
+        raise Mismatch(f"{report} holds a path of another type than {setting['side']}")
     paths = sorted(paths, key=lambda item: item["slack"])[:PATH_COUNT]
-    endpoints = endpoint_slacks(reports / "sta.tsv")
+    endpoints = endpoint_slacks(reports / "sta.tsv", setting["side"])
     for item in paths:
         end_pin = item["data_rows"][-1]["pin"]
         if end_pin not in endpoints:
-            raise Mismatch(f"{end_pin} of setup.rpt is not among the max endpoints of sta.tsv")
+            raise Mismatch(f"{end_pin} of {setting['report']} is not among the {setting['side']} endpoints of sta.tsv")
         slack = endpoints[end_pin]["slack"]
         if abs(slack - item["slack"]) > 0.00006:
-            raise Mismatch(f"{end_pin}: setup.rpt reads {item['slack']:.4f} ns, sta.tsv {slack:.6f} ns")
+            raise Mismatch(f"{end_pin}: {setting['report']} reads {item['slack']:.4f} ns, sta.tsv {slack:.6f} ns")
+    # The report prints the worst paths of each group, so it must hold the worst endpoint of all.
+    worst_slack, worst_end = min((value["slack"], end) for end, value in endpoints.items())
+    if paths[0]["slack"] - worst_slack > 0.00006:
+        raise Mismatch(f"sta.tsv's worst {setting['side']} endpoint {worst_end} ({worst_slack:.6f} ns) "
+                       f"is not in {setting['report']}, whose worst path reads {paths[0]['slack']:.4f} ns")
     return paths, endpoints
 
 
-def endpoint_slacks(table):
+def endpoint_slacks(table, side):
     if not table.is_file():
         raise Mismatch(f"missing report {table}")
     endpoints = {}
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[:2] != ["slack", "max"]:
+        if fields[:2] != ["slack", side]:
             continue
         if len(fields) != 7:
             raise Mismatch(f"{table}:{number}: unparsed line: {line}")
         role, _, slack, end, start = fields[2:]
         endpoints[end] = dict(role=role, slack=float(slack), start=start)
     if not endpoints:
-        raise Mismatch(f"{table}: no max endpoint slacks")
+        raise Mismatch(f"{table}: no {side} endpoint slacks")
     return endpoints
 
 
@@ -188,11 +209,11 @@ def through_line(number, item):
     return f"forced {number:02d} {words}"
 
 
-def extra_endpoints(paths, endpoints):
-    """Sign-off's ten worst setup endpoints whose paths setup.rpt does not print."""
+def extra_endpoints(check, paths, endpoints):
+    """Sign-off's ten worst register endpoints of the check whose paths its report does not print."""
     shown = {item["data_rows"][-1]["pin"] for item in paths}
-    setup = sorted((value["slack"], end, value["start"]) for end, value in endpoints.items() if value["role"] == "setup")
-    return [(slack, end, start) for slack, end, start in setup[:PATH_COUNT] if end not in shown]
+    ranked = sorted((value["slack"], end, value["start"]) for end, value in endpoints.items() if value["role"] == check)
+    return [(slack, end, start) for slack, end, start in ranked[:PATH_COUNT] if end not in shown]
 
 
 def extra_line(number, end, start):
@@ -205,11 +226,11 @@ def extra_line(number, end, start):
     return f"extra {number:02d} {words}"
 
 
-def write_through(signoff, output):
-    paths, endpoints = signoff_paths(signoff)
+def write_through(signoff, check, output):
+    paths, endpoints = signoff_paths(signoff, check)
     lines = [through_line(number, item) for number, item in enumerate(paths, 1)]
     lines += [extra_line(number, end, start)
-              for number, (_, end, start) in enumerate(extra_endpoints(paths, endpoints), 1)]
+              for number, (_, end, start) in enumerate(extra_endpoints(check, paths, endpoints), 1)]
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("\n".join(lines) + "\n")
     print(f"{len(paths)} forced paths and {len(lines) - len(paths)} further endpoints in {output}")
@@ -242,19 +263,40 @@ def same_pins(label, part, signoff_rows, flow_rows):
         raise Mismatch(f"{label}: the flow's {part} has {len(flow_pins)} pins, sign-off's {len(signoff_pins)}")
 
 
-def table_text(signoff, reports, paths, endpoints):
+# Text of each check: title, sign of the parts, the margins' name and the parts' meaning
+SECTIONS = {
+    "setup": dict(title="Setup, slow corner", sign=1, margins="setup and margins", words=(
+        "Slack (ns) of sign-off's ten worst max-delay paths, each forced in the flow pin by pin and edge by edge.",
+        "The difference is the flow's slack minus sign-off's, so a positive one is the flow's optimism. The",
+        "four parts add up to it: a later launch clock or a longer data path at sign-off, and an earlier",
+        "capture clock or a larger setup time, uncertainty or pessimism removal in the flow.")),
+    "hold": dict(title="Hold, fast corner", sign=-1, margins="hold and margins", words=(
+        "Slack (ns) of sign-off's ten worst min-delay paths, each forced in the flow pin by pin and edge by edge.",
+        "The difference is the flow's slack minus sign-off's, so a positive one is the flow's optimism. The",
+        "four parts add up to it: a later launch clock or a longer data path in the flow, and an earlier",
+        "capture clock or a smaller hold time and uncertainty, or more pessimism removal, in the flow.")),
+}
+
+
+def section_text(signoff, reports, check, paths, endpoints):
+    """One check's table: sign-off's paths against the flow session in reports."""
+    setting = CHECKS[check]
+    section = SECTIONS[check]
     inputs_file = reports / "inputs.txt"
     if not inputs_file.is_file():
         raise Mismatch(f"missing {inputs_file}, the flow session's list of inputs")
     inputs = inputs_file.read_text().split()
-    lines = [f"Generated by scripts/eco_correlation.py from sign-off's {signoff / CORNER_REPORTS / 'setup.rpt'} and "
-             f"sta.tsv and the flow session in {reports} ({' '.join(inputs)})", ""]
+    lines = [section["title"], "-" * len(section["title"]), "",
+             f"From sign-off's {signoff / setting['reports'] / setting['report']} and sta.tsv, and the flow session "
+             f"in {reports} ({' '.join(inputs)})", ""]
 
     rows = []
     references = []
     for number, item in enumerate(paths, 1):
-        label = f"path {number} ({item['start']} to {item['end']})"
+        label = f"{check} path {number} ({item['start']} to {item['end']})"
         flow = flow_path(reports, f"forced_{number:02d}", label)
+        if flow["side"] != setting["side"]:
+            raise Mismatch(f"{label}: the flow's report is a {flow['side']} path")
         if item["from_port"] and item["launch_rows"] and flow["launch_rows"] \
                 and item["launch_rows"][-1]["pin"] != flow["launch_rows"][-1]["pin"]:
             # The constraints put an input's delay on the register nearest the clock's mean arrival, which the
@@ -265,8 +307,9 @@ def table_text(signoff, reports, paths, endpoints):
             same_pins(label, "launch clock", item["launch_rows"], flow["launch_rows"])
         same_pins(label, "data path", item["data_rows"], flow["data_rows"])
         same_pins(label, "capture clock", item["capture_rows"], flow["capture_rows"])
-        parts = (item["launch"] - flow["launch"], item["data"] - flow["data"],
-                 flow["capture"] - item["capture"], flow["other"] - item["other"])
+        sign = section["sign"]
+        parts = (sign * (item["launch"] - flow["launch"]), sign * (item["data"] - flow["data"]),
+                 sign * (flow["capture"] - item["capture"]), sign * (flow["other"] - item["other"]))
         difference = flow["slack"] - item["slack"]
         if abs(sum(parts) - difference) > 0.0003:
             raise Mismatch(f"{label}: the parts do not add up to the difference in slack")
@@ -275,31 +318,38 @@ def table_text(signoff, reports, paths, endpoints):
                     + [str(len(item["data_rows"]))])
 
     header = ["#", "group", "startpoint", "endpoint", "sign-off", "flow", "difference", "launch clock", "data path",
-              "capture clock", "setup and margins", "data pins"]
-    lines += ["Slack (ns) of sign-off's ten worst max-delay paths, each forced in the flow pin by pin and edge by edge.",
-              "The difference is the flow's slack minus sign-off's, so a positive one is the flow's optimism. The",
-              "four parts add up to it: a later launch clock or a longer data path at sign-off, and an earlier",
-              "capture clock or a larger setup time, uncertainty or pessimism removal in the flow.", ""]
+              "capture clock", section["margins"], "data pins"]
+    lines += list(section["words"]) + [""]
     lines += rst_table(header, rows)
     if references:
         lines += ["", "The input delay of these paths is referred to another register's clock pin in the flow:", ""]
         lines += [f"* path {reference}" for reference in references]
 
-    extra = extra_endpoints(paths, endpoints)
+    extra = extra_endpoints(check, paths, endpoints)
     if extra:
         rows = []
         for number, (slack, end, start) in enumerate(extra, 1):
-            label = f"endpoint {end}"
+            label = f"{check} endpoint {end}"
             flow = flow_path(reports, f"extra_{number:02d}", label)
             if flow["data_rows"][-1]["pin"] != end:
                 raise Mismatch(f"{label}: the flow's path ends at {flow['data_rows'][-1]['pin']}")
             rows.append([str(number), start, end, f"{slack:.4f}", f"{flow['slack']:.4f}",
                          f"{flow['slack'] - slack:+.4f}"])
-        lines += ["", "Sign-off's report prints no path for these endpoints, which rank among its ten worst setup",
+        lines += ["", f"Sign-off's report prints no path for these endpoints, which rank among its ten worst {check}",
                   "endpoints in sta.tsv. The flow's slack is its worst path between the same startpoint and endpoint,",
                   "not forced, so it can run through other pins than sign-off's.", ""]
         lines += rst_table(["#", "startpoint", "endpoint", "sign-off", "flow", "difference"], rows)
-    return "\n".join(lines) + "\n"
+    return lines
+
+
+def table_text(signoff, reports):
+    """Both checks of a level, each from its own flow session in a folder of reports named after it."""
+    lines = [f"Generated by scripts/eco_correlation.py from sign-off's out folder {signoff} and the flow sessions "
+             f"in {reports}", ""]
+    for check in CHECKS:
+        paths, endpoints = signoff_paths(signoff, check)
+        lines += section_text(signoff, reports / check, check, paths, endpoints) + [""]
+    return "\n".join(lines[:-1]) + "\n"
 
 
 def rst_table(header, rows):
@@ -310,67 +360,82 @@ def rst_table(header, rows):
 
 
 def write_table(signoff, reports, output):
-    paths, endpoints = signoff_paths(signoff)
-    text = table_text(signoff, reports, paths, endpoints)
+    text = table_text(signoff, reports)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text)
     print(text, end="")
 
 
-def self_test(signoff, reports):
-    """The table must fail on each of these faults in a copy of the inputs, and pass without them."""
-    setup_text = (signoff / CORNER_REPORTS / "setup.rpt").read_text()
-    blocks = re.split(r"\n(?=Startpoint: )", setup_text)
+def report_faults(signoff, check):
+    """Faults in sign-off's report of a check and in the flow session's reports of it, with the message each must give."""
+    setting = CHECKS[check]
+    name = setting["report"]
+    text = (signoff / setting["reports"] / name).read_text()
+    blocks = re.split(r"\n(?=Startpoint: )", text)
     worst = sorted(range(len(blocks)), key=lambda index: float(re.search(r"(-?[\d.]+)\s+slack \(", blocks[index]).group(1)))
     first_data_pin = re.search(r"^\s+\d+\s+\S+\s+\S+\s+\S+\s+\S+\s+[\^v]\s+(\S+/Q)\s", blocks[worst[0]], re.M)
     middle = re.findall(r"^\s+\d+\s+\S+\s+\S+\s+\S+\s+\S+\s+[\^v]\s+(_\S+/Y)\s", blocks[worst[0]], re.M)
+    if first_data_pin is None:
+        raise Mismatch(f"self-test: no register path in {name} to alter")
+
+    def rewrite(work, changed):
+        (work / "signoff" / setting["reports"] / name).write_text(changed)
 
     def remove_path(work):
-        rewrite(work, "setup.rpt", "\n".join(block for index, block in enumerate(blocks) if index != worst[0]))
+        rewrite(work, "\n".join(block for index, block in enumerate(blocks) if index != worst[0]))
 
     def change_pin(work):
-        pin = middle[len(middle) // 2]
-        instance = pin.rsplit("/", 1)[0]
-        rewrite(work, "setup.rpt", setup_text.replace(f" {pin} ", f" {instance}_moved/Y ", 1))
+        # The worst hold paths can run straight from one register to the next, with no gate between.
+        pin = middle[len(middle) // 2] if middle else first_data_pin.group(1)
+        instance, pin_name = pin.rsplit("/", 1)
+        rewrite(work, text.replace(f" {pin} ", f" {instance}_moved/{pin_name} ", 1))
 
     def add_line(work):
-        rewrite(work, "setup.rpt", setup_text.replace("data arrival time\n", "data arrival time\n   time borrowed 0.1\n", 1))
+        rewrite(work, text.replace("data arrival time\n", "data arrival time\n   time borrowed 0.1\n", 1))
 
     def drop_flow_report(work):
-        (work / "flow" / "forced_03.rpt").unlink()
+        (work / "flow" / check / "forced_03.rpt").unlink()
 
     def no_flow_path(work):
-        (work / "flow" / "forced_02.rpt").write_text("No paths found.\n")
+        (work / "flow" / check / "forced_02.rpt").write_text("No paths found.\n")
 
     def no_flow_pin(work):
-        (work / "flow" / "forced_04.rpt").write_text(f"missing pin {first_data_pin.group(1)}\n")
+        (work / "flow" / check / "forced_04.rpt").write_text(f"missing pin {first_data_pin.group(1)}\n")
 
     def drop_sta_table(work):
-        (work / "signoff" / CORNER_REPORTS / "sta.tsv").unlink()
+        (work / "signoff" / setting["reports"] / "sta.tsv").unlink()
 
-    faults = [("a path removed from setup.rpt", remove_path, "fewer than"),
-              ("a data pin renamed in setup.rpt", change_pin, "runs through"),
-              ("a line that no report holds", add_line, "unparsed line"),
-              ("the flow's third report missing", drop_flow_report, "wrote no"),
-              ("no flow path through the second path's pins", no_flow_path, "found no such path"),
-              ("a pin of the fourth path missing in the flow", no_flow_pin, "found no pin"),
-              ("sta.tsv missing", drop_sta_table, "missing report")]
-    if first_data_pin is None or not middle:
-        raise Mismatch("self-test: no register path in setup.rpt to alter")
+    def other_corner(work):
+        # The flow's report of the other check in place of this one's
+        other = next(key for key in CHECKS if key != check)
+        shutil.copy(work / "flow" / other / "forced_01.rpt", work / "flow" / check / "forced_01.rpt")
 
+    return [(f"a path removed from {name}", remove_path, "fewer than"),
+            (f"a data pin renamed in {name}", change_pin, "runs through"),
+            (f"a line that {name} cannot hold", add_line, "unparsed line"),
+            (f"the flow's third {check} report missing", drop_flow_report, "wrote no"),
+            (f"no flow path through the second {check} path's pins", no_flow_path, "found no such path"),
+            (f"a pin of the fourth {check} path missing in the flow", no_flow_pin, "found no pin"),
+            (f"the {setting['corner']} corner's sta.tsv missing", drop_sta_table, "missing report"),
+            (f"the flow's first {check} report from the other check", other_corner, "the flow's report is a")]
+
+
+def self_test(signoff, reports):
+    """The table must fail on each of these faults in a copy of the inputs, and pass without them."""
+    faults = [fault for check in CHECKS for fault in report_faults(signoff, check)]
     failed = False
     with tempfile.TemporaryDirectory() as scratch:
         for name, fault, expected in [("no fault", None, None)] + faults:
             work = pathlib.Path(scratch) / re.sub(r"\W+", "_", name)
-            (work / "signoff" / CORNER_REPORTS).mkdir(parents=True)
-            for report in ("setup.rpt", "sta.tsv"):
-                shutil.copy(signoff / CORNER_REPORTS / report, work / "signoff" / CORNER_REPORTS / report)
+            for setting in CHECKS.values():
+                (work / "signoff" / setting["reports"]).mkdir(parents=True)
+                for report in (setting["report"], "sta.tsv"):
+                    shutil.copy(signoff / setting["reports"] / report, work / "signoff" / setting["reports"] / report)
             shutil.copytree(reports, work / "flow", ignore=shutil.ignore_patterns("*.spef", "*.log", "*.json"))
             if fault:
                 fault(work)
             try:
-                paths, endpoints = signoff_paths(work / "signoff")
-                table_text(work / "signoff", work / "flow", paths, endpoints)
+                table_text(work / "signoff", work / "flow")
                 message = None
             except Mismatch as error:
                 message = str(error)
@@ -383,28 +448,27 @@ def self_test(signoff, reports):
     return not failed
 
 
-def rewrite(work, name, text):
-    (work / "signoff" / CORNER_REPORTS / name).write_text(text)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    through = commands.add_parser("through", help="write the forced paths for the layout session")
+    through = commands.add_parser("through", help="write the forced paths of a check for its layout session")
     through.add_argument("--signoff", type=pathlib.Path, required=True, help="sign-off's out folder of the level")
+    through.add_argument("--check", choices=sorted(CHECKS), required=True)
     through.add_argument("--output", type=pathlib.Path, required=True)
-    table = commands.add_parser("table", help="write the table from the session's reports")
+    table = commands.add_parser("table", help="write the tables of both checks from the sessions' reports")
     table.add_argument("--signoff", type=pathlib.Path, required=True)
-    table.add_argument("--reports", type=pathlib.Path, required=True, help="the layout session's folder")
+    table.add_argument("--reports", type=pathlib.Path, required=True,
+                       help="the folder that holds a layout session's folder for each check")
     table.add_argument("--output", type=pathlib.Path, required=True)
     test = commands.add_parser("selftest", help="see the table fail on altered inputs")
     test.add_argument("--signoff", type=pathlib.Path, required=True)
-    test.add_argument("--reports", type=pathlib.Path, required=True)
+    test.add_argument("--reports", type=pathlib.Path, required=True,
+                      help="the folder that holds a layout session's folder for each check")
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "through":
-            write_through(arguments.signoff, arguments.output)
+            write_through(arguments.signoff, arguments.check, arguments.output)
         elif arguments.command == "table":
             write_table(arguments.signoff, arguments.reports, arguments.output)
         elif not self_test(arguments.signoff, arguments.reports):

@@ -1,8 +1,8 @@
-# The flow's timing of sign-off's worst setup paths on an ECO level's final layout, slow corner
+# The flow's timing of sign-off's worst paths on an ECO level's final layout, setup at the slow corner or hold at the fast one
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-foreach name {GCCD_ECO GCCD_THROUGH} {
+foreach name {GCCD_ECO GCCD_THROUGH GCCD_CORNER} {
   if {![info exists ::env($name)]} {
     error "environment variable $name is not set"
   }
@@ -11,15 +11,21 @@ set eco_dir $::env(GCCD_ECO)
 set lane_dir $eco_dir/gccd_lane
 set database $eco_dir/$design/7_final.odb
 
-# Slow corner, with the updated kit
-define_corners slow
+# One corner a session, as sign-off times them
+array set path_side {slow max fast min}
+array set capacitance_scale {slow 1.12 fast 0.88}
+set corner $::env(GCCD_CORNER)
+if {![info exists path_side($corner)]} {
+  error "unknown corner $corner, expected one of [array names path_side]"
+}
+define_corners $corner
 foreach lef [lef_files] {
   require_file $lef
   read_lef $lef
 }
-foreach liberty [liberty_files slow] {
+foreach liberty [liberty_files $corner] {
   require_file $liberty
-  read_liberty -corner slow $liberty
+  read_liberty -corner $corner $liberty
 }
 require_file $database
 read_db $database
@@ -28,8 +34,8 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 # Parasitics as the ECO reads them
-# The extraction rules hold one nominal model, and sign-off's slow corner scales its capacitance
-# by 1.12, so the nominal SPEF is copied with that unit before it is read.
+# The extraction rules hold one nominal model, and sign-off scales its capacitance by 1.12 at the
+# slow corner and by 0.88 at the fast one, so the nominal SPEF is copied with that unit before it is read.
 set rules $platform_dir/rcx_patterns.rules
 require_file $rules
 extract_parasitics -ext_model_file $rules
@@ -37,23 +43,23 @@ write_spef $build_dir/eco_nominal.spef
 set source_file [open $build_dir/eco_nominal.spef]
 set text [read $source_file]
 close $source_file
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT 1.12 PF" scaled]} {
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale($corner) PF" scaled]} {
   error "no capacitance unit line in $build_dir/eco_nominal.spef"
 }
 unset text
-set slow_file [open $build_dir/eco_slow.spef w]
-puts -nonewline $slow_file $scaled
-close $slow_file
+set corner_file [open $build_dir/eco_$corner.spef w]
+puts -nonewline $corner_file $scaled
+close $corner_file
 unset scaled
-read_spef -corner slow $build_dir/eco_slow.spef
+read_spef -corner $corner $build_dir/eco_$corner.spef
 report_parasitic_annotation
-report_worst_slack -max -digits 4
+report_worst_slack -$path_side($corner) -digits 4
 
 set inputs_file [open $build_dir/inputs.txt w]
 puts $inputs_file "database=$database"
-puts $inputs_file "liberty=[join [liberty_files slow] ,]"
+puts $inputs_file "liberty=[join [liberty_files $corner] ,]"
 puts $inputs_file "sdc=$::env(GCCD_SDC)"
-puts $inputs_file "parasitics=$rules*1.12"
+puts $inputs_file "parasitics=$rules*$capacitance_scale($corner)"
 close $inputs_file
 
 # Forced paths and further endpoints
@@ -90,6 +96,6 @@ foreach line $through_lines {
     close $report_file
     continue
   }
-  report_checks -path_delay max -scenes slow {*}$options -format full_clock_expanded \
+  report_checks -path_delay $path_side($corner) -scenes $corner {*}$options -format full_clock_expanded \
     -fields {slew cap fanout} -digits 4 > $report
 }
