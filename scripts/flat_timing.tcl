@@ -105,12 +105,50 @@ foreach lane $lanes {
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
+# Where a pin sits: a lane instance or the level itself
+proc block_of {name} {
+  set head [lindex [split $name /] 0]
+  expr {$head in $::lanes ? $head : "top"}
+}
+
 # Constraints
-# The port budgets refer to the register nearest the mean clock arrival, as after the tree.
+# The port budgets refer to the register nearest the mean clock arrival at the level's own registers,
+# as after the tree. Sign-off times the top with Liberty views of the lanes, which hold no sinks, but
+# here the lanes' registers would outnumber the top's 27 to 1 and pull the mean 81 ps earlier (run r09).
+# So the helper's register search sees only the level's own registers while the constraints are read.
 require_file $::env(GCCD_SDC)
 set ::clock_tree_built 1
+namespace eval ::clock_arrival {
+  proc all_registers {args} {
+    lmap pin [::all_registers {*}$args] {
+      if {[block_of [get_full_name $pin]] ne "top"} continue
+      set pin
+    }
+  }
+}
 read_sdc $::env(GCCD_SDC)
 set_propagated_clock [all_clocks]
+
+# Reference registers, which must be the level's own
+set references {}
+if {[info commands at_mean_arrival] eq ""} {
+  fail "the constraints did not load the clock arrival helper"
+  finish
+}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set reference [at_mean_arrival $clock_name]
+  if {[llength $reference] != 4} {
+    fail "no reference register for the port budgets of $clock_name"
+    continue
+  }
+  set pin_name [get_full_name [lindex $reference 3]]
+  if {[block_of $pin_name] ne "top"} {
+    fail "the port budgets of $clock_name refer to $pin_name, inside a lane"
+  }
+  lappend references "port budgets of $clock_name refer to $pin_name"
+}
+rename ::clock_arrival::all_registers {}
 
 note "Flat timing of $design, mode $mode, corner $corner_names($corner)"
 note "netlists: [join $netlists {, }]"
@@ -120,11 +158,8 @@ if {$lanes ne {}} {
 note "parasitics: [join $spef_files {, }]"
 note "liberty: [join $liberty_files {, }]"
 note "constraints: $::env(GCCD_SDC), propagated clocks"
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock_name pin_name
-    note "port budgets of $clock_name refer to $pin_name"
-  }
+foreach reference $references {
+  note $reference
 }
 
 # Drivers without parasitics
@@ -150,12 +185,6 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> count] && $count !=
 }
 if {$unannotated ne {}} {
   note "drivers without parasitics: [llength $unannotated], of which $unloaded drive no load"
-}
-
-# Where a pin sits: a lane instance or the level itself
-proc block_of {name} {
-  set head [lindex [split $name /] 0]
-  expr {$head in $::lanes ? $head : "top"}
 }
 
 # Lane edges
