@@ -2,6 +2,8 @@
 """Flow against sign-off on the worst paths of an ECO level, func mode: setup at the slow corner, hold at the fast one."""
 
 import argparse
+import hashlib
+import json
 import pathlib
 import re
 import shutil
@@ -278,6 +280,25 @@ SECTIONS = {
 }
 
 
+def same_layout(signoff, inputs):
+    """Sign-off's run must have read the layout that the flow session timed."""
+    database = next((item.split("=", 1)[1] for item in inputs if item.startswith("database=")), None)
+    if database is None:
+        raise Mismatch("the flow session names no database")
+    layout = pathlib.Path(database).with_suffix(".def")
+    key = "/".join(layout.parts[-3:])
+    record = signoff / "report.json"
+    if not record.is_file():
+        raise Mismatch(f"missing report {record}")
+    digests = [digest for name, digest in json.loads(record.read_text()).get("inputs", {}).items() if name.endswith(key)]
+    if len(digests) != 1:
+        raise Mismatch(f"{record} names {len(digests)} inputs {key} instead of one")
+    if not layout.is_file():
+        raise Mismatch(f"missing layout {layout}")
+    if hashlib.sha256(layout.read_bytes()).hexdigest() != digests[0]:
+        raise Mismatch(f"sign-off's run in {signoff} read another {key} than {layout}, which the flow session timed")
+
+
 def section_text(signoff, reports, check, paths, endpoints):
     """One check's table: sign-off's paths against the flow session in reports."""
     setting = CHECKS[check]
@@ -286,6 +307,7 @@ def section_text(signoff, reports, check, paths, endpoints):
     if not inputs_file.is_file():
         raise Mismatch(f"missing {inputs_file}, the flow session's list of inputs")
     inputs = inputs_file.read_text().split()
+    same_layout(signoff, inputs)
     lines = [section["title"], "-" * len(section["title"]), "",
              f"From sign-off's {signoff / setting['reports'] / setting['report']} and sta.tsv, and the flow session "
              f"in {reports} ({' '.join(inputs)})", ""]
@@ -420,9 +442,19 @@ def report_faults(signoff, check):
             (f"the flow's first {check} report from the other check", other_corner, "the flow's report is a")]
 
 
+def other_layout(work):
+    """Sign-off's record of the layout's digest changed, as if its run had read another layout."""
+    record = work / "signoff" / "report.json"
+    text = record.read_text()
+    for digest in re.findall(r'"[^"]*/7_final\.def": "([0-9a-f]{64})"', text):
+        text = text.replace(digest, "0" * 64)
+    record.write_text(text)
+
+
 def self_test(signoff, reports):
     """The table must fail on each of these faults in a copy of the inputs, and pass without them."""
     faults = [fault for check in CHECKS for fault in report_faults(signoff, check)]
+    faults.append(("sign-off's run of another layout", other_layout, "read another"))
     failed = False
     with tempfile.TemporaryDirectory() as scratch:
         for name, fault, expected in [("no fault", None, None)] + faults:
@@ -431,6 +463,7 @@ def self_test(signoff, reports):
                 (work / "signoff" / setting["reports"]).mkdir(parents=True)
                 for report in (setting["report"], "sta.tsv"):
                     shutil.copy(signoff / setting["reports"] / report, work / "signoff" / setting["reports"] / report)
+            shutil.copy(signoff / "report.json", work / "signoff" / "report.json")
             shutil.copytree(reports, work / "flow", ignore=shutil.ignore_patterns("*.spef", "*.log", "*.json"))
             if fault:
                 fault(work)
