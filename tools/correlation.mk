@@ -31,8 +31,8 @@ correlation-eco-gccd_lane correlation-eco-gccd: correlation-eco-%: scripts/eco_c
 	  --output $(CORRELATION)/$*.txt
 
 # The tables must fail on a path removed, a pin renamed or missing, a line they cannot read, a report
-# missing and a flow report of the wrong check, in setup and in hold. This reads the lane's last
-# sessions, so correlation-eco-gccd_lane runs first.
+# missing and a flow report of the wrong check, in setup and in hold, and on a sign-off run of another
+# layout. This reads the lane's last sessions, so correlation-eco-gccd_lane runs first.
 correlation-eco-selftest: scripts/eco_correlation.py
 	@test -f $(CORRELATION)/gccd_lane/setup/inputs.txt -a -f $(CORRELATION)/gccd_lane/hold/inputs.txt \
 	  || { echo "no sessions in $(CORRELATION)/gccd_lane, run make correlation-eco-gccd_lane"; exit 1; }
