@@ -243,6 +243,29 @@ transfer takes two cycles. prdata and pslverr are valid in the completing
 cycle. The full 12-bit address is decoded, so an address with paddr[1:0] /= 0
 is unmapped.
 
+Release 1.2 is a metal-only fix of the kit-update ECO design. It adds
+STATUS.uncorrectable_seen, so that firmware learns of an uncorrectable
+codeword without reading UNCORRECTABLE on every poll, and it raises the ID
+version, so that firmware can tell the two dies apart by ID[15:8]. The
+registers below are those of release 1.2, and the table gives what differs in
+release 1.1 and earlier.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Release
+     - ID (D = 1)
+     - STATUS[1]
+     - Write to STATUS
+   * - 1.1 and earlier
+     - 0x6CCD_0141
+     - reads 0
+     - pslverr = 1, nothing changes
+   * - 1.2 (metal fix)
+     - 0x6CCD_0241
+     - uncorrectable_seen
+     - pslverr = 0, a 1 in bit 1 clears uncorrectable_seen
+
 Registers
 ---------
 
@@ -257,8 +280,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x6CCD_0141 (D = 1)
-     - [31:16] 0x6CCD, [15:8] version 0x01, [7:4] lanes (4), [3:0] D
+     - 0x6CCD_0241 (D = 1)
+     - [31:16] 0x6CCD, [15:8] version 0x02, [7:4] lanes (4), [3:0] D
    * - 0x004
      - CTRL
      - RW
@@ -267,10 +290,12 @@ Registers
        ignore writes.
    * - 0x008
      - STATUS
-     - RO
+     - RW
      - 0
-     - [0] core_active, the core domain is out of reset as seen in pclk.
-       Bits [31:1] read 0.
+     - [0] core_active, the core domain is out of reset as seen in pclk,
+       read-only. [1] uncorrectable_seen, set when UNCORRECTABLE counts a
+       codeword and cleared by writing 1 to it. Bits [31:2] read 0 and
+       ignore writes.
    * - 0x010
      - CODEWORDS_IN
      - RO
@@ -301,6 +326,13 @@ The counters wrap at 32 bits. Each counts an event within 16 pclk cycles
 (320 ns in func) of the core cycle in which it happened. A read returns one
 whole value of the register, never a mix of an old and a new one.
 
+STATUS.uncorrectable_seen is set in the pclk cycle in which UNCORRECTABLE
+counts one or more codewords, and stays set until firmware writes STATUS with
+bit 1 = 1. A write with bit 1 = 0 leaves it as it is. For example, firmware
+that polls STATUS, finds bit 1 set and writes 0x2 to clear it will see the bit
+set again by any uncorrectable codeword that is counted from the completing
+cycle of that write on. Each reset clears the bit as it clears the counters.
+
 .. list-table:: Access outcomes
    :header-rows: 1
 
@@ -313,7 +345,11 @@ whole value of the register, never a mix of an old and a new one.
    * - write to CTRL
      - 0
      - bit 0 is written, other bits are ignored
-   * - write to ID, STATUS or a counter
+   * - write to STATUS
+     - 0
+     - a 1 in bit 1 clears uncorrectable_seen, nothing else changes (release
+       1.1 and earlier: pslverr = 1, nothing changes)
+   * - write to ID or a counter
      - 1
      - nothing changes
    * - read of an unmapped address
@@ -346,14 +382,16 @@ synchronizers pass the resets straight through.
      - det_ready = 0, dec_valid = 0. APB still completes transfers.
      - Every codeword in flight, in staging, in a lane or in the reorder, is
        dropped without being sent. The sequence number restarts at 0. The
-       counters read 0 from within 16 pclk cycles of the assertion until the
-       release and count from 0 after it. STATUS.core_active reads 0 within 4
+       counters and STATUS.uncorrectable_seen read 0 from within 16 pclk
+       cycles of the assertion until the release, and the counters count
+       from 0 after it. STATUS.core_active reads 0 within 4
        pclk cycles of the assertion and 1 within 5 pclk cycles after the
        release. A read whose access cycle begins at the second pclk edge after
        the release still returns core_active = 0. CTRL keeps its value.
    * - presetn alone
      - apb_pready = 0, apb_pslverr = 0. The streams run on.
-     - CTRL returns to 0, so a hold is released. The counters return to 0.
+     - CTRL returns to 0, so a hold is released. The counters and
+       STATUS.uncorrectable_seen return to 0.
        Decoding goes on, and events during the reset are not counted.
    * - both
      - all of the above
@@ -369,7 +407,7 @@ An access in the first cycle after a reset ends sees the reset state:
   taken as that beat. dec_valid stays 0 until a new codeword is decoded.
 * An APB transfer whose setup cycle falls while pready = 0 waits and completes
   in the first cycle with pready = 1. It reads the reset values (CTRL = 0,
-  counters 0), or writes CTRL normally.
+  counters 0, STATUS.uncorrectable_seen 0), or writes CTRL normally.
 * With CTRL.hold_input = 1, det_ready stays 0 through a reset of the core
   domain alone and after it, until the hold is cleared.
 * The counters count nothing before the fifth pclk edge after either reset is
@@ -404,7 +442,13 @@ Requests that meet
        dec)
      - Both are counted. The order in which the counters change is free.
    * - a counter read in the cycle in which the counter changes
-     - The read returns the old or the new value. Which one is free.
+     - The read returns the old or the new value. Which one is free. The same
+       holds for a STATUS read in the cycle in which uncorrectable_seen is set.
+   * - UNCORRECTABLE counts a codeword in the completing cycle of a write of 1
+       to STATUS bit 1
+     - The set wins, and uncorrectable_seen reads 1 afterwards, so no
+       uncorrectable codeword goes unreported. A write that completes one
+       cycle later clears the bit.
    * - a write to CTRL while a codeword is arriving
      - The hold takes effect within 4 clk cycles. The codeword is completed
        later and is not marked as a framing error.
