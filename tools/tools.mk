@@ -111,21 +111,22 @@ endef
 
 # Equivalence of a netlist with the RTL
 # $(1): level, $(2): netlist, $(3): job name, $(4): job folder (the level's build folder and the
-# job name unless given), $(5): the lane's Liberty at the top (the frozen lane's unless given). The checker refuses
+# job name unless given), $(5): the lane's Liberty at the top (the frozen lane's unless given), $(6): the RTL
+# (the level's unless given), $(7): the synthesis stages that give the hints (the level's unless given). The checker refuses
 # paths through links and inputs in its own folder, so the job runs in the real build folder with
 # copies of its inputs one folder below. A final netlist has scan: the job holds scan_en at 0, and
 # scan_out, which the RTL ties low, leaves both sides.
-prove = $(call prove_job,$(1),$(2),$(or $(4),$(BUILD)/$(1)/$(3)),$(or $(5),$(LANE_LIBERTY_$(1))))
+prove = $(call prove_job,$(1),$(2),$(or $(4),$(BUILD)/$(1)/$(3)),$(or $(5),$(LANE_LIBERTY_$(1))),$(or $(6),$(RTL_$(1))),$(or $(7),$(BUILD)/$(1)/synth_stages))
 
 define prove_job
 @rm -rf $(3) && mkdir -p $(3)/in
 @$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(4),--lib $(lib)) \
   $(if $(filter gccd,$(1)),--blackbox gccd_lane) $(if $(filter-out 1_synth.v,$(notdir $(2))),--remove-port scan_out) \
   -o $(3)/in/reference.v \
-  --findings $(3)/findings.txt $(RTL_$(1)) > $(3)/reference.log 2>&1 \
+  --findings $(3)/findings.txt $(5) > $(3)/reference.log 2>&1 \
   || { tail -n 20 $(3)/reference.log; exit 1; }
 $(if $(filter-out 1_synth.v,$(notdir $(2))),@$(PYTHON) scripts/drop_ports.py $(2) $(3)/in/netlist.v --top $(1) --port scan_out,@cp $(2) $(3)/in/netlist.v)
-@cp -r $(BUILD)/$(1)/synth_stages $(3)/in/stages
+@cp -r $(6) $(3)/in/stages
 $(if $(4),@cp $(4) $(3)/in/)
 @{ echo "input_paths:"; \
    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -269,3 +270,13 @@ margins: $(foreach level,gccd_lane gccd,$(MARGINS)/$(level).passed)
 	@cat $(foreach level,gccd_lane gccd,$(MARGINS)/$(level).txt)
 margins-eco: $(foreach level,gccd_lane gccd,$(MARGINS)/eco/$(level).passed)
 	@cat $(foreach level,gccd_lane gccd,$(MARGINS)/eco/$(level).txt)
+
+# Synthesis of a top whose RTL lies elsewhere, such as the metal fix's patched copy
+# $(1): build folder, $(2): file that lists the RTL
+define synthesize_in
+@mkdir -p $(1)
+@echo "synthesis of gccd from $(2), log in $(1)/1_synth.log"
+@GCCD_DESIGN=gccd GCCD_BUILD=$(1) GCCD_SDC=$(SDC_gccd) GCCD_RTL_LIST=$(2) \
+  GCCD_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(1)/1_synth.log 2>&1 \
+  || { tail -n 30 $(1)/1_synth.log; exit 1; }
+endef
