@@ -54,8 +54,6 @@ ECO_ENVIRONMENT := FLOW_HOME=$(abspath $(KIT_UPDATE))/flow GCCD_BANNED=$(BANNED)
 
 include tools/tools.mk
 include tools/correlation.mk
--include eco/metal_fix.mk
--include eco/metal_fix_stage.mk
 
 # Layout scripts. A stage script counts for its own stage, and every other script in flow/ for all.
 STAGES := floorplan pdn place cts route final
@@ -523,3 +521,7 @@ ci:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff $(ECO) $(HANDOFF)
+
+# Metal fix of the ECO top
+-include eco/metal_fix.mk
+-include eco/metal_fix_stage.mk

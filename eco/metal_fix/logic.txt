@@ -1,0 +1,44 @@
+# STATUS[1] uncorrectable_seen and ID version 0x02 in gates, for spare cells of the ECO top.
+# A line a gate: its name, its master, then PIN=NET for each pin that it uses. NET is a net of the
+# ECO top, a new net (metal_fix_*), or @INSTANCE/PIN for the net that now reaches that pin. The
+# pins left out stay on their tie cells. Each rewire line moves a pin of the design to a new net.
+# Gates are placed in this order, each on the free spare of its master that lies closest to the
+# farthest of the nets that it joins, so the order sets which nets anchor a gate.
+
+# Spares whose output pins the held wires shut in: the router found no access point to them
+avoid spare_26_inv_1_1 spare_23_or2_1_0 spare_23_buf_1_0 spare_26_nor2_1_1
+
+# Address decode at the APB ports. net6 is paddr[3] after its input buffer, _01423_ is low when
+# paddr[11:4] and paddr[2:0] are all 0, net16 is pwrite and net14 psel after their buffers.
+addr3_n          sg13g2_inv_1     A=net6 Y=metal_fix_addr3_n
+status_address   sg13g2_nor2_1    A=_01423_ B=metal_fix_addr3_n Y=metal_fix_status_address
+status_write_n   sg13g2_nand2_1   A=net16 B=metal_fix_status_address Y=metal_fix_status_write_n
+error_d          sg13g2_and2_1    A=@u_apb_regs.access_error$_DFF_P_/D B=metal_fix_status_write_n X=metal_fix_access_error_d
+rewire u_apb_regs.access_error$_DFF_P_ D metal_fix_access_error_d
+clear_data_n     sg13g2_nand2_1   A=metal_fix_status_address B=apb_pwdata[1] Y=metal_fix_clear_data_n
+status_select_n  sg13g2_a21oi_1   A1=net14 A2=metal_fix_status_address Y=metal_fix_status_select_n
+clear_n          sg13g2_or2_1     A=_05767_ B=metal_fix_clear_data_n X=metal_fix_clear_n
+
+# Any uncorrectable codeword in the held count
+none_low         sg13g2_nor2_1    A=u_event_sync.held_uncorrectable[0] B=u_event_sync.held_uncorrectable[1] Y=metal_fix_none_low
+none_high        sg13g2_nor2_1    A=u_event_sync.held_uncorrectable[2] B=u_event_sync.held_uncorrectable[3] Y=metal_fix_none_high
+any              sg13g2_nand2_1   A=metal_fix_none_low B=metal_fix_none_high Y=metal_fix_any
+
+# The sticky bit. _01607_ is the counters' update, so the held count passes only through a mux
+# that the update selects, as it does into the counters. A set beats a clear in the same cycle.
+seen_d           sg13g2_mux2_2    A0=metal_fix_keep A1=metal_fix_set_or_keep S=_01607_ X=metal_fix_seen_d
+seen             sg13g2_sdfrbpq_1 D=metal_fix_seen_d Q=metal_fix_seen
+keep             sg13g2_and2_1    A=metal_fix_seen B=metal_fix_clear_n_relay X=metal_fix_keep
+set_or_keep      sg13g2_or2_1     A=metal_fix_any B=metal_fix_keep X=metal_fix_set_or_keep
+
+# Read data. _01478_ is high on a read of ID, which now gives version 0x02 in place of 0x01.
+status_d         sg13g2_mux2_2    A0=@u_apb_regs.apb_prdata[1]$_DFF_P_/D A1=metal_fix_seen S=metal_fix_status_read X=metal_fix_prdata_1
+rewire u_apb_regs.apb_prdata[1]$_DFF_P_ D metal_fix_prdata_1
+version_8        sg13g2_mux2_2    A0=@u_apb_regs.apb_prdata[8]$_DFF_P_/D S=_01478_ X=metal_fix_prdata_8
+rewire u_apb_regs.apb_prdata[8]$_DFF_P_ D metal_fix_prdata_8
+version_9        sg13g2_or2_1     A=@u_apb_regs.apb_prdata[9]$_DFF_P_/D B=_01478_ X=metal_fix_prdata_9
+rewire u_apb_regs.apb_prdata[9]$_DFF_P_ D metal_fix_prdata_9
+
+# Between the decode and the read data, 400 um apart
+clear_relay      sg13g2_mux2_2    A0=metal_fix_clear_n X=metal_fix_clear_n_relay
+status_read      sg13g2_nor2_1    A=net16 B=metal_fix_status_select_n Y=metal_fix_status_read
