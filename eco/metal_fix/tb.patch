@@ -70,7 +70,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
    end
  
    task automatic check_beat();
-@@ -556,6 +581,87 @@
+@@ -556,6 +581,99 @@
      end
    endtask
  
@@ -141,6 +141,18 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
 +    end
 +  endtask
 +
++  // A write to another slave on a shared bus, with psel low here all along
++  task automatic other_slave_write(input logic [11:0] address, input logic [31:0] value);
++    next_pclk();
++    apb_pwrite = 1'b1;
++    apb_paddr = address;
++    apb_pwdata = value;
++    next_pclk();
++    apb_penable = 1'b1;
++    next_pclk();
++    apb_idle();
++  endtask
++
 +  // A write to STATUS completes without error and changes nothing but a 1 in bit 1
 +  task automatic write_status(input logic [31:0] value, input string when);
 +    logic [31:0] read_data;
@@ -158,7 +170,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
    // A hold reaches det_ready within 4 clk cycles of the completing cycle of its write
    task automatic set_hold(input bit hold);
      if (!hold) begin
-@@ -656,6 +762,27 @@
+@@ -656,6 +774,27 @@
      end
    endtask
  
@@ -186,7 +198,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
    // Runs
    // A codeword spends up to 352 + 3,072 / D cycles in a lane, which sets the length of every
    // run, so each run keeps to a few codewords.
-@@ -674,7 +801,13 @@
+@@ -674,7 +813,13 @@
      count = 8;
      first = 2;
      queue_cases(0, count);
@@ -201,7 +213,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      if (last_beat_cycles.size() == count) begin
        intervals = longint'(count - 1 - first);
        span = last_beat_cycles[count - 1] - last_beat_cycles[first];
-@@ -700,6 +833,25 @@
+@@ -700,6 +845,29 @@
      end
      settle_pclk(COUNT_SETTLE);
      check_counters("workload");
@@ -218,6 +230,10 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
 +    expect_write(CTRL_ADDRESS, 32'h0000_0002, 1'b0);
 +    expect_write(UNCORRECTABLE_ADDRESS, 32'hFFFF_FFFF, 1'b1);
 +    expect_seen(1'b1, "after writes of 1 to CTRL and UNCORRECTABLE");
++    other_slave_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
++    other_slave_write(CTRL_ADDRESS, 32'hFFFF_FFFF);
++    expect_seen(1'b1, "after writes to another slave");
++    expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
 +    write_status(32'h0000_0002, "write of 1 to bit 1");
 +    expect_seen(1'b0, "after a write of 1 to bit 1");
 +    expect_status(1'b1, 1'b0, "after the writes to STATUS");
@@ -227,7 +243,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
    endtask
  
    // dec_ready low for a long stretch while the block is full
-@@ -764,13 +916,13 @@
+@@ -764,13 +932,13 @@
  
    task automatic run_apb();
      logic [11:0] unmapped [8] = '{12'h001, 12'h005, 12'h00C, 12'h011, 12'h024, 12'h100, 12'h804, 12'hFFC};
@@ -245,7 +261,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      check_counters("reset values");
  
      // Unmapped and read-only addresses
-@@ -780,9 +932,13 @@
+@@ -780,9 +948,13 @@
      end
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
      expect_write(ID_ADDRESS, 32'hFFFF_FFFF, 1'b1);
@@ -262,7 +278,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
  
      // Control register
      expect_write(CTRL_ADDRESS, 32'hFFFF_FFFF, 1'b0);
-@@ -811,12 +967,159 @@
+@@ -811,12 +983,159 @@
        expect_write(read_only[index], random_word(), 1'b1);
      end
      check_counters("after read-only writes");
@@ -423,7 +439,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 5;
      ready_percent = 90;
      queue_cases(0, 5);
-@@ -826,9 +1129,10 @@
+@@ -826,9 +1145,10 @@
      send_queue.delete();
      pulse_reset(1'b1, 1'b0, RESET_NS);
      queue_cases(3, 2);
@@ -436,7 +452,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_all_out("reset_core");
      settle_pclk(COUNT_SETTLE);
      check_counters("reset_core end");
-@@ -837,12 +1141,12 @@
+@@ -837,12 +1157,12 @@
      #(period_ns / 3.0);
      assert_core_reset();
      settle_pclk(3);
@@ -451,7 +467,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      expect_read(CTRL_ADDRESS, 32'h1, 1'b0);
      queue_cases(6, 1);
      wait_cycles(200);
-@@ -854,6 +1158,7 @@
+@@ -854,6 +1174,7 @@
    // presetn alone in mid-traffic, with an access set up during the reset, then one that clears a hold
    task automatic run_reset_apb();
      int waited;
@@ -459,7 +475,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 5;
      ready_percent = 85;
      queue_cases(0, 5);
-@@ -864,9 +1169,10 @@
+@@ -864,9 +1185,10 @@
        pulse_reset(1'b0, 1'b1, RESET_NS);
        begin
          wait (presetn === 1'b0);
@@ -471,7 +487,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
  
      waited = 0;
-@@ -894,6 +1200,7 @@
+@@ -894,6 +1216,7 @@
    task automatic run_reset_both();
      int kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
      int phase;
@@ -479,7 +495,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 10;
      ready_percent = 80;
      queue_cases(random_below(codewords), 4);
-@@ -911,7 +1218,8 @@
+@@ -911,7 +1234,8 @@
        end
      join
      offer_in_reset = 1'b0;
@@ -489,7 +505,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_sent();
  
      // CODEWORDS_OUT in flight: presetn soon after the last beat of a codeword at dec
-@@ -1069,7 +1377,7 @@
+@@ -1069,7 +1393,7 @@
        pulse_reset(1'b0, 1'b1, RESET_NS);
        begin
          wait (presetn === 1'b0);
@@ -498,7 +514,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
        end
      join
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
-@@ -1088,7 +1396,7 @@
+@@ -1088,7 +1412,7 @@
      join
      offer_in_reset = 1'b0;
      settle_pclk(4);
@@ -507,7 +523,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_all_out("test_mode after rst_n");
      settle_pclk(COUNT_SETTLE);
      check_counters("test_mode after rst_n");
-@@ -1157,8 +1465,8 @@
+@@ -1157,8 +1481,8 @@
        end
        begin
          while (send_queue.size() > 0 || expect_queue.size() > 0) begin
