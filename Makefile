@@ -474,13 +474,28 @@ SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-fina
                   flat-timing clock-tree banned-gccd_lane banned-gccd spares-gccd_lane spares-gccd spares-selftest \
                   check-eco-gccd_lane check-eco-gccd scan-eco-gccd_lane scan-eco-gccd equiv-eco-gccd_lane equiv-eco-gccd flat-timing-eco clock-tree-eco \
                   margins margins-eco handoff views-gccd views-eco-gccd fill-rule \
-                  correlation-eco-gccd_lane correlation-eco-gccd correlation-eco-selftest
+                  correlation-eco-gccd_lane correlation-eco-gccd correlation-eco-selftest \
+                  metal-fix-plan equiv-metal-fix spares-metal-fix spares-selftest-metal-fix check-metal-fix scan-metal-fix \
+                  flat-timing-metal-fix clock-tree-metal-fix handoff-metal-fix views-metal-fix bench-metal-fix \
+                  gates-metal-fix gates-metal-fix-base
+# Two top runs fit beside each other in memory, so the fixed top's runs go beside the other tops'.
+# Each of those pairs writes its output to a log, which is printed once both have ended.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
-	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd picture $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png spares-map
+	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd metal-fix synth-metal-fix picture \
+	  $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png $(FIX_TOP)/gccd_7_final.png spares-map
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	for step in signoff-eco-gccd_lane signoff-eco-gccd signoff-gccd_lane signoff-gccd; do \
-	  $(MAKE) --no-print-directory $$step || failed=1; \
-	done; \
+	pair() { \
+	  $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory $$2 > $(SIGNOFF_LOGS)/$$2.log 2>&1 & second=$$!; \
+	  wait $$first || failed=1; wait $$second || failed=1; \
+	  cat $(SIGNOFF_LOGS)/$$1.log $(SIGNOFF_LOGS)/$$2.log; \
+	}; \
+	$(MAKE) --no-print-directory signoff-eco-gccd_lane || failed=1; \
+	pair signoff-eco-gccd signoff-metal-fix; \
+	$(MAKE) --no-print-directory signoff-gccd_lane || failed=1; \
+	pair signoff-gccd signoff-release-metal-fix; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step && echo "PASS $$step" || { echo "FAIL $$step"; failed=1; }; \
 	done; \
@@ -503,6 +518,8 @@ CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd fill-rule 
             equiv-final-gccd flat-timing clock-tree \
             eco-gccd_lane banned-gccd_lane spares-gccd_lane spares-selftest check-eco-gccd_lane scan-eco-gccd_lane equiv-eco-gccd_lane eco-abstract \
             eco-gccd banned-gccd spares-gccd check-eco-gccd scan-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
+            metal-fix-plan metal-fix synth-metal-fix equiv-metal-fix spares-metal-fix spares-selftest-metal-fix check-metal-fix \
+            scan-metal-fix flat-timing-metal-fix clock-tree-metal-fix bench-metal-fix gates-metal-fix gates-metal-fix-base \
             coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
@@ -520,7 +537,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff $(ECO) $(HANDOFF)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff $(ECO) $(HANDOFF) $(BUILD)/metal_fix
 
 # Metal fix of the ECO top
 -include eco/metal_fix.mk

@@ -82,7 +82,8 @@ foreach name $names {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  # A tie net whose every spare input the fix took keeps its tie cell alone
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 && ![string match "spare_*_tie_net_*" $name]} {
     error "net $name is left with fewer than two pins"
   }
 }

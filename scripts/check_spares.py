@@ -259,13 +259,18 @@ def check(plan_path, def_path, lef_paths, level, fix=None):
                     failures.append(f"{name}/{pin} shares {plain(net)} with the driver {plain(drivers[0][0])}/{drivers[0][1]}")
             elif any(connection in tie_outputs for connection in others):
                 failures.append(f"{name}/{pin} is listed, but {plain(net)} is a tie net")
+            # An output must reach its farthest load. An input joins its net where the net comes
+            # nearest, and its driver is no spare, so the nearest pin counts there.
             here = place(name, pin)
+            spans = []
             for instance, other in others:
                 there = place(instance, other)
                 if here is None or there is None:
                     failures.append(f"no pin place for {name}/{pin} or {plain(instance)}/{other} to measure with")
                     continue
-                distance = abs(here[0] - there[0]) + abs(here[1] - there[1])
+                spans.append((abs(here[0] - there[0]) + abs(here[1] - there[1]), instance, other))
+            if spans:
+                distance, instance, other = max(spans) if pin in macro["outputs"] else min(spans)
                 if distance > farthest:
                     farthest, where = distance, f"{pin} on {plain(net)} to {plain(instance)}/{other}"
         print(f"in use: {name} ({master}), {len(listed)} pins, farthest {farthest:.1f} um ({where}), "

@@ -181,12 +181,18 @@ def main():
         for gate in gates:
             for net in gate["pins"].values():
                 on_net.setdefault(net, []).append(placement[gate["name"]][1])
+        # An output counts to its farthest pin, and an input on a net of the design to the
+        # nearest pin of that net, where its branch would join.
         result = []
         for gate in gates:
             place = placement[gate["name"]][1]
             others = fixed_points.get(outputs[gate["name"]], []) + [
                 point for point in on_net[outputs[gate["name"]]] if point != place]
-            result.append(max(distance(place, point) for point in others) if others else 0.0)
+            span = max(distance(place, point) for point in others) if others else 0.0
+            for pin, net in gate["pins"].items():
+                if pin not in output_pins and fixed_points.get(net) and not net.startswith("metal_fix_"):
+                    span = max(span, min(distance(place, point) for point in fixed_points[net]))
+            result.append(span)
         return result
 
     def score(placement):
@@ -210,6 +216,7 @@ def main():
                 pass
         if not moved_any:
             break
+    final_spans = spans(chosen)
     points = {net: list(places) for net, places in fixed_points.items()}
     for gate in gates:
         for net in gate["pins"].values():
@@ -270,12 +277,14 @@ def main():
             rewires.append((after, "SCD", pins["Q"]))
             points[pins["Q"]].append(layout.cells[after][1:])
             lines.append(f"# {gate['name']} joins the chain between {before} and {after}")
-        # Reach: the spare's output to the farthest pin on the net that it drives
-        output = outputs[gate["name"]]
-        span = max(distance(place, point) for point in points[output] if point != place)
-        lines.append(f"# {gate['name']}: {name} at {place[0]:.2f} {place[1]:.2f}, {span:.0f} um to the farthest pin of {output}")
+        # Reach: the spare's output to the farthest pin of the net that it drives, and each input
+        # to the nearest pin of its net of the design
+        span = final_spans[gates.index(gate)]
+        if gate["master"].startswith("sg13g2_sdf"):
+            span = max(span, distance(place, layout.cells[after][1:]), distance(place, layout.cells[before][1:]))
+        lines.append(f"# {gate['name']}: {name} at {place[0]:.2f} {place[1]:.2f}, {span:.0f} um to its farthest join")
         if span > reach:
-            sys.exit(f"{gate['name']}: {name} lies {span:.0f} um from a load, beyond the reach of {reach:.0f} um")
+            sys.exit(f"{gate['name']}: {name} lies {span:.0f} um from a pin that it joins, beyond the reach of {reach:.0f} um")
         for pin, net in pins.items():
             lines.append(f"{name} {pin} {net}")
     for instance, pin, net in rewires:

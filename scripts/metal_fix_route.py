@@ -104,6 +104,17 @@ def special_wiring(entry, widths, units):
     return text
 
 
+# A via at a point, by the cut layer that its name begins with, and the cut's side in DEF units
+VIA = re.compile(r"Metal\d\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via\d)_\w+")
+CUT_OVERLAP = 190
+MEMBER = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+\S+\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+
+
+def members(entry):
+    return set(MEMBER.findall(entry.split("+")[0]))
+
+
 def hold(arguments):
     text = Path(arguments.def_file).read_text(errors="replace")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -113,11 +124,46 @@ def hold(arguments):
     missing = changed - set(order)
     if missing:
         sys.exit(f"changed nets missing from the DEF: {sorted(missing)[:5]}")
+    _, _, original, _ = split_def(Path(arguments.original).read_text(errors="replace"))
+    places = {name: (int(x), int(y)) for name, x, y in COMPONENT.findall(before)}
+    chosen_anchors = dict(item.split("=", 1) for item in arguments.anchor)
+
+    # A net that only gains pins keeps its wires. Its new pins go on a branch net of their own
+    # with the net's pin nearest to them, and the branch's wires are added to the net's.
+    branches = []
+    for name in order:
+        if name not in changed or name not in original or "+ ROUTED" not in original[name]:
+            continue
+        old, new = members(original[name]), members(entries[name])
+        added = new - old
+        if not old <= new or not added:
+            continue
+        points = [places[instance] for instance, _ in added if instance in places]
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        anchors = [member for member in old if member[0] != "PIN" and member[0] in places]
+        anchor = min(anchors, key=lambda member: (abs(places[member[0]][0] - centre[0])
+                                                  + abs(places[member[0]][1] - centre[1]), member))
+        if name in chosen_anchors:
+            anchor = next((member for member in anchors if f"{member[0]}/{member[1]}".replace("\\", "")
+                           == chosen_anchors[name]), None)
+            if anchor is None:
+                sys.exit(f"no pin {chosen_anchors[name]} on {name} to anchor its branch")
+        branches.append((name, anchor, added))
 
     special = []
     kept = []
+    branch_of = {name: (anchor, added) for name, anchor, added in branches}
     for name in order:
         entry = entries[name]
+        escaped = entry.split()[1]
+        if name in branch_of:
+            anchor, added = branch_of[name]
+            held = " ".join(f"( {instance} {pin} )" for instance, pin in sorted(members(original[name]) - {anchor}))
+            special.append(f"    - {escaped} {held}\n      + USE SIGNAL\n"
+                           f"{special_wiring(original[name], widths, units)} ;\n")
+            branch = " ".join(f"( {instance} {pin} )" for instance, pin in sorted(added | {anchor}))
+            kept.append(f"    - {escaped}__branch {branch} + USE SIGNAL ;\n")
+            continue
         if name in changed:
             kept.append(entry)
             continue
@@ -138,26 +184,66 @@ def hold(arguments):
     before = (before[:start.start()] + f"SPECIALNETS {count} ;\n" + before[start.end():end.start()].lstrip("\n")
               + "".join(special) + before[end.start():])
     Path(arguments.output).write_text(before + f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS" + after)
-    unrouted = [name for name in order if name in changed]
-    print(f"{len(special)} nets held as special wiring, {len(kept)} left to the router "
-          f"({len(unrouted)} changed)")
+    Path(arguments.branches).write_text("".join(f"{name} {anchor[0]} {anchor[1]}\n" for name, anchor, _ in branches))
+    print(f"{len(special)} nets held as special wiring, {len(kept)} left to the router, "
+          f"{len(branches)} of them branches of held nets")
 
 
 def splice(arguments):
     changed = {name.replace("\\", "") for name in Path(arguments.changed).read_text().split()}
-    routed_before, routed_order, routed, _ = split_def(Path(arguments.routed).read_text(errors="replace"))
+    branched = {line.split()[0] for line in Path(arguments.branches).read_text().splitlines() if line.strip()}
+    _, _, routed, _ = split_def(Path(arguments.routed).read_text(errors="replace"))
+    _, _, original, _ = split_def(Path(arguments.original).read_text(errors="replace"))
     text = Path(arguments.def_file).read_text(errors="replace")
     before, order, entries, after = split_def(text)
+
+    # The router's violations: only those between a held net and its own branch may stand,
+    # since the two are one net once spliced.
+    report = Path(arguments.drc).read_text(errors="replace")
+    faults = []
+    for block in re.split(r"(?m)^violation type:", report)[1:]:
+        sources = re.search(r"srcs:(.*)", block)
+        nets = set(re.findall(r"net:(\S+)", sources.group(1) if sources else ""))
+        nets = {net.replace("\\", "").removesuffix("__branch") for net in nets}
+        own = len(nets) == 1 and nets <= branched
+        if not own:
+            faults.append(block.strip().splitlines()[0] + " " + " ".join(sorted(nets)))
+    if faults:
+        sys.exit(f"{len(faults)} routing violations on the fix's nets, first: {faults[0]}")
+
     count = 0
+    dropped = 0
     for name in order:
-        if name in changed:
+        if name in branched:
+            branch = routed.get(f"{name}__branch")
+            if branch is None or "+ ROUTED" not in branch:
+                sys.exit(f"the router left the branch of {name} unrouted")
+            head = entries[name].split("+")[0].rstrip()
+            tail = original[name].split("+", 1)[1].rstrip().rstrip(";").rstrip()
+            added = branch.partition("+ ROUTED")[2].rstrip().rstrip(";").rstrip()
+            # Where the branch lands on its anchor pin, the held net has a via already. A branch
+            # via whose cut overlaps a held one of the same layer goes, and the branch's wire
+            # joins the held via's pad, whose cut stands within the pad's width.
+            held_vias = [(cut, int(x), int(y)) for x, y, cut in VIA.findall(original[name])]
+            kept_statements = []
+            for statement in re.split(r"\bNEW\b", added):
+                via = VIA.search(statement)
+                if via and any(cut == via.group(3) and abs(int(via.group(1)) - x) < CUT_OVERLAP
+                               and abs(int(via.group(2)) - y) < CUT_OVERLAP for cut, x, y in held_vias):
+                    dropped += 1
+                    continue
+                kept_statements.append(statement.strip())
+            entries[name] = f"{head} +{tail}\n      NEW " + "\n      NEW ".join(kept_statements) + " ;\n"
+            count += 1
+        elif name in changed and len(members(entries[name])) > 1:
             if name not in routed or "+ ROUTED" not in routed[name]:
                 sys.exit(f"the router left {name} unrouted")
             entries[name] = routed[name]
             count += 1
     Path(arguments.output).write_text(before + f"NETS {len(order)} ;\n" + "".join(entries[name] for name in order)
                                       + "END NETS" + after)
-    print(f"{count} nets spliced into {arguments.output}")
+    print(f"{count} nets spliced into {arguments.output}, {len(branched)} of them as branches of their old wires, "
+          f"{dropped} branch vias on held ones dropped")
 
 
 def main():
@@ -167,11 +253,18 @@ def main():
     hold_parser.add_argument("--def", dest="def_file", required=True)
     hold_parser.add_argument("--lef", required=True, help="technology LEF, for the wire widths")
     hold_parser.add_argument("--changed", required=True)
+    hold_parser.add_argument("--original", required=True, help="the DEF before the fix")
     hold_parser.add_argument("--output", required=True)
+    hold_parser.add_argument("--branches", required=True, help="file for the held nets that get branches")
+    hold_parser.add_argument("--anchor", action="append", default=[],
+                             help="NET=INSTANCE/PIN, the pin of a held net that its branch starts from")
     splice_parser = commands.add_parser("splice", help="the changed nets' new wires into the patched DEF")
     splice_parser.add_argument("--def", dest="def_file", required=True)
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--changed", required=True)
+    splice_parser.add_argument("--original", required=True, help="the DEF before the fix")
+    splice_parser.add_argument("--branches", required=True)
+    splice_parser.add_argument("--drc", required=True, help="the router's violation report")
     splice_parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     {"hold": hold, "splice": splice}[arguments.command](arguments)

@@ -10,12 +10,14 @@ avoid spare_26_inv_1_1 spare_23_or2_1_0 spare_23_buf_1_0 spare_26_nor2_1_1
 
 # Address decode at the APB ports. net6 is paddr[3] after its input buffer, _01423_ is low when
 # paddr[11:4] and paddr[2:0] are all 0, net16 is pwrite and net14 psel after their buffers.
+# pwdata[1] had no load, so it gets an input buffer of its own, as every port has.
 addr3_n          sg13g2_inv_1     A=net6 Y=metal_fix_addr3_n
 status_address   sg13g2_nor2_1    A=_01423_ B=metal_fix_addr3_n Y=metal_fix_status_address
 status_write_n   sg13g2_nand2_1   A=net16 B=metal_fix_status_address Y=metal_fix_status_write_n
 error_d          sg13g2_and2_1    A=@u_apb_regs.access_error$_DFF_P_/D B=metal_fix_status_write_n X=metal_fix_access_error_d
 rewire u_apb_regs.access_error$_DFF_P_ D metal_fix_access_error_d
-clear_data_n     sg13g2_nand2_1   A=metal_fix_status_address B=apb_pwdata[1] Y=metal_fix_clear_data_n
+pwdata_1         sg13g2_buf_1     A=apb_pwdata[1] X=metal_fix_pwdata_1
+clear_data_n     sg13g2_nand2_1   A=metal_fix_status_address B=metal_fix_pwdata_1 Y=metal_fix_clear_data_n
 status_select_n  sg13g2_a21oi_1   A1=net14 A2=metal_fix_status_address Y=metal_fix_status_select_n
 clear_n          sg13g2_or2_1     A=_05767_ B=metal_fix_clear_data_n X=metal_fix_clear_n
 
