@@ -38,13 +38,14 @@ $(FIX_TOP)/patched.def $(FIX_TOP)/changed_nets.txt &: $(FIX_TOP)/apply.sig
 # Step 2: every other net held as special wiring, the changed nets routed, and their wires spliced
 # into the patched layout. A net of the design that only gains pins keeps its wires, and its new
 # pins are routed as a branch from one of its pins, the nearest unless FIX_ANCHORS names another.
-# From _06228_/A2, the nearest, the branch of held_uncorrectable[3] left a Metal2 spacing fault
-# beside the held via there (sign-off's routing check), and from _06229_/B none.
-FIX_ANCHORS := u_event_sync.held_uncorrectable[3]=_06229_/B
+# From the nearest pins, the branch of held_uncorrectable[3] left a Metal2 spacing fault beside
+# the held via at _06228_/A2 (sign-off's routing check), and that of net14 (psel) a Metal1
+# spacing fault at its input buffer's output, so these two start from other loads.
+FIX_ANCHORS := u_event_sync.held_uncorrectable[3]=_06229_/B net14=_10285_/A
 # The scratch layout's violations between a held net and its branch are no faults, so the route
 # step leaves them to the splice, which fails on any other, and sign-off's routing and DRC checks
 # judge the spliced layout.
-FIX_ROUTE_CHECKS := placement antennas
+FIX_ROUTE_CHECKS := antennas
 $(FIX_TOP)/scratch.def: $(FIX_TOP)/patched.def scripts/metal_fix_route.py eco/metal_fix_stage.mk
 	$(PYTHON) scripts/metal_fix_route.py hold --def $< --lef $(FIX_TECH_LEF) --changed $(FIX_TOP)/changed_nets.txt \
 	  --original $(ECO)/gccd/7_final.def --output $@ --branches $(FIX_TOP)/branches.txt $(addprefix --anchor ,$(FIX_ANCHORS))

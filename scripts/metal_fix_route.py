@@ -197,16 +197,17 @@ def splice(arguments):
     text = Path(arguments.def_file).read_text(errors="replace")
     before, order, entries, after = split_def(text)
 
-    # The router's violations: only those between a held net and its own branch may stand,
-    # since the two are one net once spliced.
+    # The router's violations may stand only between a held net and its own branch, which are
+    # one net once spliced, or among held wires alone, which the splice keeps as they were.
+    routed_here = {name for name in changed if name not in branched} | {f"{name}__branch" for name in branched}
     report = Path(arguments.drc).read_text(errors="replace")
     faults = []
     for block in re.split(r"(?m)^violation type:", report)[1:]:
         sources = re.search(r"srcs:(.*)", block)
-        nets = set(re.findall(r"net:(\S+)", sources.group(1) if sources else ""))
-        nets = {net.replace("\\", "").removesuffix("__branch") for net in nets}
-        own = len(nets) == 1 and nets <= branched
-        if not own:
+        nets = {net.replace("\\", "") for net in re.findall(r"net:(\S+)", sources.group(1) if sources else "")}
+        own = len({net.removesuffix("__branch") for net in nets}) == 1 and nets <= routed_here | branched
+        held = nets and not nets & routed_here
+        if not own and not held:
             faults.append(block.strip().splitlines()[0] + " " + " ".join(sorted(nets)))
     if faults:
         sys.exit(f"{len(faults)} routing violations on the fix's nets, first: {faults[0]}")
@@ -224,13 +225,24 @@ def splice(arguments):
             # Where the branch lands on its anchor pin, the held net has a via already. A branch
             # via whose cut overlaps a held one of the same layer goes, and the branch's wire
             # joins the held via's pad, whose cut stands within the pad's width.
+            # A short wire on the via's upper layer joins the two points where they differ, so
+            # that the net's wiring stays one connected path.
             held_vias = [(cut, int(x), int(y)) for x, y, cut in VIA.findall(original[name])]
             kept_statements = []
             for statement in re.split(r"\bNEW\b", added):
                 via = VIA.search(statement)
-                if via and any(cut == via.group(3) and abs(int(via.group(1)) - x) < CUT_OVERLAP
-                               and abs(int(via.group(2)) - y) < CUT_OVERLAP for cut, x, y in held_vias):
+                match = via and next(((x, y) for cut, x, y in held_vias if cut == via.group(3)
+                                      and abs(int(via.group(1)) - x) < CUT_OVERLAP
+                                      and abs(int(via.group(2)) - y) < CUT_OVERLAP), None)
+                if match:
                     dropped += 1
+                    x, y = int(via.group(1)), int(via.group(2))
+                    upper = f"Metal{int(via.group(3)[3:]) + 1}"
+                    if (x, y) != match:
+                        if x != match[0]:
+                            kept_statements.append(f"{upper} ( {x} {y} ) ( {match[0]} * )")
+                        if y != match[1]:
+                            kept_statements.append(f"{upper} ( {match[0]} {y} ) ( * {match[1]} )")
                     continue
                 kept_statements.append(statement.strip())
             entries[name] = f"{head} +{tail}\n      NEW " + "\n      NEW ".join(kept_statements) + " ;\n"
