@@ -479,23 +479,29 @@ SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-fina
                   flat-timing-metal-fix clock-tree-metal-fix handoff-metal-fix views-metal-fix bench-metal-fix \
                   gates-metal-fix gates-metal-fix-base
 # Two top runs fit beside each other in memory, so the fixed top's runs go beside the other tops'.
-# Each of those pairs writes its output to a log, which is printed once both have ended.
+# Each of those pairs writes its output to a log, which is printed once both have ended. The
+# layouts are built by then, and the pairs call the sign-off command alone, since two makes side
+# by side would rewrite the same stage signatures.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_TOP_frozen = $(SIGNOFF) run signoff/gccd.toml $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_gccd)
+SIGNOFF_TOP_eco = $(SIGNOFF) run signoff/gccd_eco.toml $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_gccd)
+SIGNOFF_TOP_metal_fix = $(SIGNOFF) run signoff/gccd_metal_fix.toml $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_gccd)
+SIGNOFF_TOP_metal_fix_release = $(SIGNOFF) run signoff/gccd_metal_fix.toml --release --out $(BUILD)/signoff_release/gccd_metal_fix
 signoff:
 	$(MAKE) final-gccd_lane final-gccd eco-gccd_lane eco-gccd metal-fix synth-metal-fix picture \
 	  $(ECO)/gccd_lane/gccd_lane_7_final.png $(ECO)/gccd/gccd_7_final.png $(FIX_TOP)/gccd_7_final.png spares-map
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	pair() { \
-	  $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 & first=$$!; \
-	  $(MAKE) --no-print-directory $$2 > $(SIGNOFF_LOGS)/$$2.log 2>&1 & second=$$!; \
+	  eval "$$2" > $(SIGNOFF_LOGS)/$$1.log 2>&1 & first=$$!; \
+	  eval "$$4" > $(SIGNOFF_LOGS)/$$3.log 2>&1 & second=$$!; \
 	  wait $$first || failed=1; wait $$second || failed=1; \
-	  cat $(SIGNOFF_LOGS)/$$1.log $(SIGNOFF_LOGS)/$$2.log; \
+	  cat $(SIGNOFF_LOGS)/$$1.log $(SIGNOFF_LOGS)/$$3.log; \
 	}; \
 	$(MAKE) --no-print-directory signoff-eco-gccd_lane || failed=1; \
-	pair signoff-eco-gccd signoff-metal-fix; \
+	pair gccd_eco '$(SIGNOFF_TOP_eco)' gccd_metal_fix '$(SIGNOFF_TOP_metal_fix)'; \
 	$(MAKE) --no-print-directory signoff-gccd_lane || failed=1; \
-	pair signoff-gccd signoff-release-metal-fix; \
+	pair gccd '$(SIGNOFF_TOP_frozen)' gccd_metal_fix_release '$(SIGNOFF_TOP_metal_fix_release)'; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step && echo "PASS $$step" || { echo "FAIL $$step"; failed=1; }; \
 	done; \

@@ -484,7 +484,8 @@ the lane's lower-left x (40.32, 1523.04, 3965.76 and 5448.48 um).
      - 1068.58, 1277.36
 
 A fix takes a spare into use by changing Metal1 to Metal5 and Via1 to Via4
-only. Every layer up to Cont stays, so the base masks are reused. TopVia1 and
+at most. Release 1.2's fix changed Metal1 to Metal4 and Via1 to Via3 (section
+Revisions). Every layer up to Cont stays, so the base masks are reused. TopVia1 and
 TopMetal1 carry the power grid and stay as they are, and TopMetal2 belongs to
 the chip. The fix opens the spare's inputs from its tie net at the pins, wires
 its inputs and output, and reroutes only the nets that it changes. The other
@@ -505,6 +506,54 @@ Q. The chain then grows by one flop, so the chain lengths in the
 specification, the scan shift check and the tester's patterns change with
 it. A spare flop left off the chains keeps SCE tied low and is not covered by
 the scan test.
+
+
+Revisions
+=========
+
+Three layouts of the top exist. Each later one starts from the one above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - Masks against the one above
+     - ID
+     - Views
+   * - 1.0, 1.0.1
+     - frozen design, installed kit
+     - all
+     - 0x6CCD_0141
+     - ``build/handoff/frozen/``
+   * - 1.1
+     - kit-update ECO with spare cells, updated kit
+     - all (cells swapped and added, so new base layers)
+     - 0x6CCD_0141
+     - ``build/handoff/eco/``
+   * - 1.2
+     - metal fix of 1.1's ECO top on its spares
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask is
+       1.1's
+     - 0x6CCD_0241
+     - ``build/handoff/metal_fix/gccd/``
+
+Release 1.2 uses 1.1's ECO lane unchanged, so its lane views are those in
+``build/handoff/eco/gccd_lane/``. Its top adds STATUS[1]
+``uncorrectable_seen`` and reads 0x6CCD_0241 at ID, as *Homburg-GCCD
+interface* gives, and its STATUS accepts writes. The fixed top has 1.1's
+outline and 275 pins. Its Liberty gains a setup and a hold arc at
+``apb_pwdata[1]``, which 1.1 left unread, so 30 data bits now drive nothing.
+``make views-metal-fix`` checks its LEF and Liberty against its layout.
+
+After the fix the top keeps 526 of its 546 spares. The fix took 20 from five
+clusters near ``u_apb_regs`` (specification, section Metal fix): 8 from
+``spare_26``, 5 from ``spare_34``, 3 from ``spare_18`` and 2 each from
+``spare_19`` and ``spare_23``. The other 34 clusters are whole, and both spare
+flops of every cluster but ``spare_18`` are left. The outputs of
+``spare_26_inv_1_1``, ``spare_26_nor2_1_1``, ``spare_23_or2_1_0`` and
+``spare_23_buf_1_0`` lie under wires of the ECO's routing, so a later fix
+should count them out.
 
 
 Left to the chip

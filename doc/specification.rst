@@ -1085,6 +1085,138 @@ failing on copies of the ECO lane with a spare missing and with a spare's
 output wired into the design, and on a plan whose cluster lacks its AOI21.
 
 
+Metal fix
+=========
+
+Release 1.2 changes the ECO top in its metal masks alone. It adds
+STATUS[1] ``uncorrectable_seen`` and moves ID's version from 0x01 to 0x02, as
+*Homburg-GCCD interface* gives for both revisions. The lanes, the frozen
+design and the kit-update ECO stay as they are. The RTL change is a patch
+(``eco/metal_fix/rtl.patch``) that make applies to a copy of the RTL, and the
+patched RTL is synthesised again, so that the sign-off's equivalence check
+proves the fixed netlist against it.
+
+Logic
+-----
+
+The RTL gives the bit its own register in ``gccd_apb_regs``, set where the
+counters take a nonzero UNCORRECTABLE count and cleared by a write of 1 to
+STATUS, the set winning. In gates it needs one flop and 19 gates, built from
+nets that the ECO top already has (``eco/metal_fix/logic.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Gates
+     - From
+   * - STATUS address
+     - INV, NOR2
+     - ``paddr[3]`` after its input buffer, and the decode of
+       ``paddr[11:4]`` and ``paddr[2:0]`` all 0, which the ID read has
+   * - STATUS writable
+     - NAND2, AND2
+     - ``pwrite`` and the STATUS address, into the error flag's D
+   * - clear
+     - BUF, NAND2, OR2, MUX2
+     - ``pwdata[1]`` (which had no load and gets its own input buffer),
+       the address, and the completed write that CTRL's enable has. The
+       MUX2, with its select tied low, carries the term 400 um south
+   * - set
+     - NOR2, NOR2, NAND2
+     - the four held UNCORRECTABLE bits of ``u_event_sync``
+   * - sticky bit
+     - AND2, OR2, MUX2, scan flop
+     - the counters' update selects between keep and set-or-keep, as it
+       selects the counters' next value, so the held count crosses only
+       through that mux, under the same qualified scheme
+   * - STATUS read
+     - A21OI, NOR2, MUX2
+     - ``psel``, ``pwrite`` and the address select the bit into
+       ``prdata[1]``'s D
+   * - version 0x02
+     - MUX2, OR2
+     - the ID read term clears ``prdata[8]``'s D and sets ``prdata[9]``'s
+
+The flop takes the nearest pclk leaf of the tree that has room under the
+fanout limit of 8 (``clknet_leaf_0_pclk``), the counters' reset
+(``counter_rst_n``), and the scan enable of its chain neighbours. It joins the
+pclk chain (``scan_in[17]``) between ``corrected_bits[0]`` and
+``prdata[8]``, the link that adds the least wire, so that chain grows from 203
+to 204 flops.
+
+Spares
+------
+
+``scripts/metal_fix_plan.py`` chooses the spares by query on the ECO top's
+final layout. It places each gate on the free spare of its cell that lies
+nearest the nets it joins, then moves gates one at a time while that lowers
+the longest join, and writes ``eco/metal_fix/connections.txt``, which make
+holds equal to the query's result. A join is an output's farthest load, or an
+input's nearest pin on its net of the design. The decode lies at the north
+edge and the read data 400 um south of it, so the fix uses five clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares in use
+     - Longest join (um)
+   * - ``spare_26`` (north edge, at the decode)
+     - INV, NOR2, 2 NAND2, AND2, BUF, A21OI, OR2
+     - 235
+   * - ``spare_23`` (midway)
+     - MUX2, NOR2
+     - 233
+   * - ``spare_18``, ``spare_34`` (at the read data and held counts)
+     - scan flop, 2 MUX2, AND2, OR2, 2 NOR2, NAND2
+     - 156
+   * - ``spare_19``
+     - MUX2, OR2
+     - 133
+
+Every join is within the reach of 293 um. The router found no access point
+on the outputs of four spares, which wires of the ECO's routing cover
+(``spare_26_inv_1_1``, ``spare_26_nor2_1_1``, ``spare_23_or2_1_0`` and
+``spare_23_buf_1_0``), so the query leaves them out.
+
+Masks
+-----
+
+No cell is added, removed or moved, so the base layers are unchanged. Only
+the nets that the fix changes are routed, on Metal1 to Metal4, while every
+other wire is held as special wiring that the router must leave alone
+(``scripts/metal_fix_route.py``). A net that only gains pins keeps its wires,
+and its new pins are routed as a branch from one of its pins. A net that loses
+a pin, such as a spare's tie net or a D net that now goes through a gate, is
+routed again whole. The layout then holds the old wires with the new ones
+spliced in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - State
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - changed
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged, held by the sign-off's ``[frozen] layers``
+   * - every layer below Metal1
+     - unchanged, held by ``[frozen] keep = base_layers``
+
+Metal4 changes because ``apb_pwdata[1]``'s pin is on Metal4, and Metal1
+because the spares' tie connections come off. Four of the nets that the fix
+joins run partly on Metal5 (the ID read term, the fourth held count, the pclk
+leaf and the counters' reset), which is why they keep their wires and take
+branches: routed whole they would have moved Metal5 and Via4 as well.
+
+Findings for the next base revision: a spare whose output lies under other
+nets' wires is of no use to a metal fix, so the ECO's router should keep the
+spares' output pins clear. An input port that the design leaves unread has no
+input buffer, which a fix that reads it must take from a cluster. And a fix
+that joins two places 400 um apart needs a relay, since the reach is 293 um.
+
+
 Verification
 ============
 
