@@ -59,3 +59,17 @@ gccd_lane_eco,setup_slack_ns,0.352247
 gccd_lane_eco,synth_cells,41508
 gccd_lane_eco,timed_endpoints,57402
 gccd_lane_eco,wire_length_um,3.71892e+06
+gccd_metal_fix,bench_codeword_interval,580
+gccd_metal_fix,cell_area_um2,259113
+gccd_metal_fix,core_area_um2,1.05963e+07
+gccd_metal_fix,die_area_um2,1.0675e+07
+gccd_metal_fix,excepted_endpoints,2055
+gccd_metal_fix,exceptions,10
+gccd_metal_fix,hold_slack_ns,0.056946
+gccd_metal_fix,max_delays_ns,66.45
+gccd_metal_fix,period_ns,6.45
+gccd_metal_fix,power_mw,263.298
+gccd_metal_fix,setup_slack_ns,0.369809
+gccd_metal_fix,synth_cells,6729
+gccd_metal_fix,timed_endpoints,12466
+gccd_metal_fix,wire_length_um,1.37282e+06
