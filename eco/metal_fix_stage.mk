@@ -144,3 +144,11 @@ $(FIX_TOP)/gccd_7_final.png: $(FIX_TOP)/7_final.def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(FIX_TOP)/picture_final.log 2>&1 || { tail -n 20 $(FIX_TOP)/picture_final.log; exit 1; }
 .PHONY: signoff-release-metal-fix
+
+# Before-and-after table of the fix from the two tops' whole sign-off runs, for the run record
+metal-fix-table: scripts/metal_fix_table.py
+	$(PYTHON) scripts/metal_fix_table.py --before $(BUILD)/signoff/gccd_eco/report.json \
+	  --after $(BUILD)/signoff/gccd_metal_fix/report.json --before-def $(ECO)/gccd/7_final.def \
+	  --after-def $(FIX_TOP)/7_final.def --connections $(FIX_CONNECTIONS) --run "$(RUN)" > $(FIX)/fix_table.rst
+	@cat $(FIX)/fix_table.rst
+.PHONY: metal-fix-table
