@@ -88,11 +88,20 @@ def long_nets(path):
     return nets
 
 
-def correlation_rows(path):
+def correlation_rows(path, check="setup"):
     if not path.is_file():
         fail(f"missing correlation table {path}")
+    # Since release 1.2 a table holds the setup section and then the hold section.
+    text = path.read_text()
+    hold_start = text.find("\nHold, fast corner")
+    if check == "hold":
+        if hold_start < 0:
+            fail(f"no hold section in {path}")
+        text = text[hold_start:]
+    elif hold_start >= 0:
+        text = text[:hold_start]
     rows = re.findall(r"^(\d+)\s+(clk|asynchronous|\S+)\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([-+][\d.]+)"
-                      r"\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+\d+\s*$", path.read_text(), re.M)
+                      r"\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+[-+][\d.]+\s+\d+\s*$", text, re.M)
     if len(rows) != 10:
         fail(f"{len(rows)} forced paths read from {path}, not 10")
     return [(number, group, start.split("$")[0], end.split("$")[0], signoff, flow, difference)
@@ -233,6 +242,14 @@ def main():
                 rows.append((when, number, group, start, end, signoff, flow, difference))
         out += [f"{label.capitalize()}:", "",
                 table(("release", "#", "group", "startpoint", "endpoint", "sign-off", "flow", "difference"), rows), ""]
+    out += ["Since release 1.2 the same session also forces sign-off's ten worst min-delay paths at the",
+            "fast corner, with the nominal extraction's capacitance times 0.88 as sign-off takes it",
+            "(hold slack in ns, a positive difference again the flow's optimism).", ""]
+    for level, label in LEVELS:
+        rows = [(number, group, start, end, signoff, flow, difference) for number, group, start, end, signoff, flow,
+                difference in correlation_rows(build / "correlation" / "eco" / f"{level}.txt", "hold")]
+        out += [f"{label.capitalize()}, hold:", "",
+                table(("#", "group", "startpoint", "endpoint", "sign-off", "flow", "difference"), rows), ""]
 
     # Flat timing
     out += ["Flat timing", "-----------", "",

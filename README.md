@@ -6,7 +6,8 @@ and columns in nested BCH codes over GF(2^8) with outer Reed-Solomon codes acros
 top stages codewords from a 64-bit detector stream in SRAM, four identical lanes decode them,
 and they leave in order as a 64-bit stream with a status word, with the registers on APB3. The
 lane is hardened once and placed four times (levels `gccd_lane` and `gccd`), and the block is
-delivered as the frozen design and its kit-update ECO, which goes into the chip.
+delivered as the frozen design, its kit-update ECO, and that ECO's first metal-only fix (release
+1.2), which goes into the chip.
 
 <img src="doc/gccd_eco_routed.png" width="640" alt="The routed ECO strip, run r09: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3">
 
@@ -22,7 +23,8 @@ tool's threads.
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the sign-off command's
 lock, design, bench, coverage and mutant checks, the four-state reset check and the fill-rule
 bench. It takes both levels and their kit-update ECO through GDS with `signoff run --early`,
-the floorplan, scan, equivalence, banned-cell and spare-cell checks and flat timing. A layout
+the floorplan, scan, equivalence, banned-cell and spare-cell checks and flat timing, and the
+metal fix through its routing, its equivalence proof, its own checks and its gate-level runs. A layout
 stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and from
 routing on also on an unrouted net, a router DRC violation or negative slack. At the top the
 sign-off command judges endpoints from the clock tree on, since unread APB data bits count as
