@@ -59,6 +59,7 @@ gccd_lane_eco,setup_slack_ns,0.352247
 gccd_lane_eco,synth_cells,41508
 gccd_lane_eco,timed_endpoints,57402
 gccd_lane_eco,wire_length_um,3.71892e+06
+gccd_metal_fix,aspect_ratio,4.50037
 gccd_metal_fix,bench_codeword_interval,580
 gccd_metal_fix,cell_area_um2,259113
 gccd_metal_fix,core_area_um2,1.05963e+07
