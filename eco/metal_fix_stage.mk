@@ -152,3 +152,12 @@ metal-fix-table: scripts/metal_fix_table.py
 	  --after-def $(FIX_TOP)/7_final.def --connections $(FIX_CONNECTIONS) --run "$(RUN)" > $(FIX)/fix_table.rst
 	@cat $(FIX)/fix_table.rst
 .PHONY: metal-fix-table
+
+# Map of the fix in the top region: its spares in green and its new wires in white, at 0.5 um a
+# pixel, from 860 um up to the north edge
+$(FIX)/gccd_metal_fix.png: $(FIX_TOP)/7_final.def $(ECO)/gccd/7_final.def scripts/spares_map.py $(FIX_CONNECTIONS)
+	$(PYTHON) scripts/spares_map.py --def $(FIX_TOP)/7_final.def --before $(ECO)/gccd/7_final.def \
+	  --lef $(SPARES_LEF) --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef --lef $(ECO_LANE)/gccd_lane.lef \
+	  --fix $(FIX_CONNECTIONS) --scale 0.5 --window 3380 860 3720 1540 --output $@
+metal-fix-map: $(FIX)/gccd_metal_fix.png
+.PHONY: metal-fix-map

@@ -78,8 +78,11 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Equivalence | final netlists equal to the RTL | both proved | both proved | r06, r09 (`make equiv-final`, `equiv-eco`, sign-off) |
 | Late kit update | no banned instance, every target with the new capacitance | n/a | 0 banned instances at both levels | r06, r09 (`make banned`) |
 | Spare cells | about 1% of each level's cells, on a grid set by a spare's reach at 155 MHz | n/a | lane 742 in 53 clusters (1.16%), top 546 in 39 (3.37%, set by the reach), 1.3% over the decoder | r09 (`make spares`) |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS once its record was renewed | r06, r07, r09 |
-| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09) | r06, r07, r09 |
+| Metal fix (release 1.2) | STATUS[1] uncorrectable_seen and ID 0x6CCD_0241 in the metal masks alone, on the ECO top's spares | n/a | 20 spares in 5 clusters, 55 nets rerouted, Metal1 to Metal4 and Via1 to Via3 changed, base layers and Via4 up unchanged (sign-off's frozen check) | r10 |
+| Metal fix, function | new behaviour tested, seen to fail on release 1.1 | n/a | patched bench 12 of 12 runs; the 7 runs with the new checks fail on release 1.1's netlist and pass on the fixed one; fixed netlist proved equal to the patched RTL | r10 (`make bench-metal-fix`, `gates-metal-fix`, `gates-metal-fix-base`, `equiv-metal-fix`) |
+| Metal fix, timing | the ECO's goal of 0.2 ns setup | n/a | setup +0.370 ns, hold +0.057 ns (ECO top +0.363 and +0.056) | r10 (sign-off) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, fixed top PASS on a rerun once its record was completed | r06, r07, r09, r10 |
+| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), fixed top (r10) | r06, r07, r09, r10 |
 
 ## Status
 
