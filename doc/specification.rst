@@ -1175,6 +1175,14 @@ edge and the read data 400 um south of it, so the fix uses five clusters:
      - MUX2, OR2
      - 133
 
+.. figure:: gccd_metal_fix.png
+
+   The fix in the top region north of 860 um: its 20 spares (green) among the
+   other spares (red, tie cells orange), and the wires that it adds (white),
+   from the pwdata[1] pin at the north edge down to the read data and held
+   counts. Drawn by ``make metal-fix-map`` from run r10's layouts. The SRAM
+   pairs are blue.
+
 Every join is within the reach of 293 um. The router found no access point
 on the outputs of four spares, which wires of the ECO's routing cover
 (``spare_26_inv_1_1``, ``spare_26_nor2_1_1``, ``spare_23_or2_1_0`` and
