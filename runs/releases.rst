@@ -160,11 +160,33 @@ ECO flat timing has 1 ps of hold slack at the fast corner, from ``det_valid`` to
 
 Record: ``r09_release_1_1.rst``.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 is the block's first metal-only fix, made on the spare cells of the ECO top. Its
 change request adds STATUS[1] ``uncorrectable_seen``, a sticky bit that is set when the
-UNCORRECTABLE counter counts a codeword and cleared by an APB write with bit 1 set, and raises
-the ID register's version to 0x02 (0x6CCD_0241 at D = 1) so that software can tell the metal
-revision. Its run and results are not recorded yet.
+UNCORRECTABLE counter counts a codeword and cleared by an APB write with bit 1 set (a set in the
+same cycle wins), and raises the ID register's version to 0x02 (0x6CCD_0241 at D = 1) so that
+software can tell the metal revision. The frozen design, the kit-update ECO of both levels and
+the ECO lane stay as release 1.1 left them.
+
+The RTL and top bench change by patches in ``eco/metal_fix/``, which make applies to copies. The
+fix takes 20 spares near ``u_apb_regs``, chosen by query, and reroutes 55 nets while every other
+wire is held, so Metal1 to Metal4 and Via1 to Via3 change and every other mask is release 1.1's.
+Its own sign-off configuration (``signoff/gccd_metal_fix.toml``) holds the base layers, ports,
+pins, pin order, outline and clock tree to the ECO top's final layout, and the masks from Via4
+up with ``[frozen] layers``. The spare check, the floorplan and scan chain check, the scan shift
+check, flat timing, the tree check, the hand-off views and their check all run on the fixed
+strip, in CI and in ``make signoff``. The record of flow against sign-off gained the ten worst
+hold paths of each ECO level, and flat timing no longer refers the top's port budgets to a lane
+register, which had read the ECO top's hold 55 ps low.
+
+Run r10 ran ``make signoff`` on a clean checkout of commit 1b51536 in 3 hours 47 minutes. The
+lanes and tops gave SIGNOFF PASS with release 1.1's figures, the fixed top's release run passed
+with 33 checks, and all 43 own checks passed. The fixed top's whole run failed its record check
+alone, on an aspect ratio that the record lacked, so the command ended with status 2. With that
+row recorded (commit 79a25fe), the fixed top's whole run on the same build passed with 33 checks.
+The fixed top reads setup +0.370 ns and hold +0.057 ns at sign-off, against the ECO top's
++0.363 and +0.056, and its flat hold is +0.077 ns at the fast corner.
+
+Record: ``r10_release_1_2.rst``.

@@ -31,11 +31,14 @@ sign-off command judges endpoints from the clock tree on, since unread APB data 
 unconstrained. The early run fails on a constraint that matches nothing. A step that
 `signoff/pending` names is reported as open and does not fail CI.
 
-`make signoff` builds both designs of both levels from RTL to GDS, then makes the four whole
-sign-off runs and the project's own checks. CI leaves it out, and `make prove-mutants` runs
-outside both. In release 1.1 (run r09) `make signoff` took 3 hours 14 minutes from a clean
-checkout: 8 minutes to build, 71 and 26 minutes for the ECO lane and top, 55 and 23 for the
-frozen ones, and 11 for the own checks. The CI rehearsal (`.ci/run`) took 42 minutes. Each stage
+`make signoff` builds all five designs from RTL to GDS (both levels frozen and ECO, and the
+metal-fixed top), then makes the six sign-off runs, the fixed top's beside another top's, and
+the project's own checks. CI leaves it out, and `make prove-mutants` runs outside both. In
+release 1.2 (run r10) `make signoff` took 3 hours 47 minutes from a clean checkout: 16 minutes to build,
+60 for the ECO lane, 32 for the ECO and fixed tops together, 54 for the lane, 32 for the top and
+the fixed top's release run together, and 18 for the own checks. The CI rehearsal
+(`.ci/run`) passed its first 52 steps in 55 minutes, and we stopped it in its last, the top's
+mutants, to free memory for the release run. Each stage
 and check also runs alone, for both levels or one (`make place`, `make final-gccd_lane`,
 `make eco`, `make equiv-final`, `make flat-timing`, `make spares` and so on), `make handoff`
 writes the hand-off views, and `make picture` draws the layouts.
@@ -44,7 +47,8 @@ writes the hand-off views, and `make picture` draws the layouts.
 
 The RTL is frozen at commit 0b70900 (*Homburg-GCCD specification*, section RTL freeze). The
 frozen design's figures come from run r06 (commit 7dcfa48), which runs r08 and r09 repeated to
-the last digit, or from run r07 on the same layouts, and the ECO's from run r09 (commit f56ca42).
+the last digit, or from run r07 on the same layouts, the ECO's from run r09 (commit f56ca42),
+which run r10 repeated, and the metal fix's from run r10 (commit 1b51536).
 Sign-off times setup at the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V,
 -40 C), with its own extraction and 5% derate, and times the ECO with the updated kit (its
 Liberty and 12% more wire capacitance on Metal1 to Metal5).
@@ -52,7 +56,7 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Requirement | Target | Frozen design | ECO design | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, slow corner | 155 MHz (6.45 ns) | setup slack lane +0.487, top +0.453, flat +0.473 ns | lane +0.334, top +0.363, flat +0.441 ns | r06, r09 (sign-off, flat timing) |
-| Hold, 50 ps uncertainty | no violation | lane +0.096, top +0.075, flat +0.031 ns | lane +0.095, top +0.056, flat +0.001 ns | r06, r09 (sign-off, flat timing) |
+| Hold, 50 ps uncertainty | no violation | lane +0.096, top +0.075, flat +0.100 ns | lane +0.095, top +0.056, flat +0.079 ns | r06, r09 (sign-off), r10 (flat timing) |
 | APB clock | 50 MHz (20 ns), asynchronous | met in both modes, crossing check passes | the same | r06, r09 (top sign-off) |
 | Scan shift clock | 25 MHz (40 ns) | shift setup slack lane +28.20, top +24.36 ns | lane +28.07, top +23.92 ns | r06, r09 (sign-off) |
 | Modes | func and shift | both timed at slow, typical and fast | the same, updated kit | r06 (sign-off) |
@@ -82,14 +86,17 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Metal fix, function | new behaviour tested, seen to fail on release 1.1 | n/a | patched bench 12 of 12 runs; the 7 runs with the new checks fail on release 1.1's netlist and pass on the fixed one; fixed netlist proved equal to the patched RTL | r10 (`make bench-metal-fix`, `gates-metal-fix`, `gates-metal-fix-base`, `equiv-metal-fix`) |
 | Metal fix, timing | the ECO's goal of 0.2 ns setup | n/a | setup +0.370 ns, hold +0.057 ns (ECO top +0.363 and +0.056) | r10 (sign-off) |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, fixed top PASS on a rerun once its record was completed | r06, r07, r09, r10 |
-| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), fixed top (r10) | r06, r07, r09, r10 |
+| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), fixed top PASS (r10) | r06, r07, r09, r10 |
 
 ## Status
 
-Release 1.1 was built from a clean checkout of commit f56ca42 (run r09). Every level gave
-SIGNOFF PASS, the ECO top once its record was renewed on the same build, since its spare cells
-had moved its cell area by 5.1%. The ECO levels' release runs and all 30 own checks passed. The
-current work is release 1.2, a metal-only fix of the ECO top on its spare cells.
+Release 1.2, the ECO top's metal fix, was built from a clean checkout of commit 1b51536 (run r10,
+[runs/r10_release_1_2.rst](runs/r10_release_1_2.rst)). The ECO lane, the ECO top, the lane and
+the top gave SIGNOFF PASS with release 1.1's figures, and the fixed top's release run passed with
+33 checks. The fixed top's whole run in that `make signoff` failed its record check alone,
+because the record lacked its aspect ratio; with that row added (commit 79a25fe) its whole run on
+the same build passed with 33 checks, but the clean run itself ended with status 2. All 43 own
+checks passed, the fixed strip's 13 among them.
 
 One item is open in `signoff/pending`. The tops' DRC runs the kit's main rules only, because the
 extra rules would take about 7 hours a top on the flat strip (run r08), so the chip's DRC must
@@ -98,9 +105,11 @@ run them there. The lanes' whole runs check them. Other known limits:
 - Metal density is not checked, since the block carries no fill.
 - The frozen lane's RTL match at sign-off rests on simulation for 8 of 41,298 points (run r06).
 - Two mutant proofs hold for D = 1 and assume the fill rule, which `make fill-rule` asserts.
-- ECO flow and sign-off agree within 0.07 ns on the worst setup paths (run r09). Hold was not
-  compared, and flat timing uses the flow's nominal extraction.
-- ECO flat timing keeps 1 ps of hold at the fast corner (run r09).
+- ECO flow and sign-off agree within 0.07 ns on the ten worst setup paths and within 0.031 ns
+  on the ten worst hold paths of each level (run r09's build). Flat timing uses the flow's
+  nominal extraction and reads the top's hold up to 33 ps above sign-off.
+- The metal fix's routing holds every other wire by converting it to special wiring in a scratch
+  layout, and two of its branches start from pins chosen by hand (`FIX_ANCHORS`).
 - The top's hand-off Liberty is checked at one table point, and its slow and fast SPEF is the
   nominal extraction scaled by 1.12 and 0.88.
 - A release run above 10,000 cells checks the main DRC rules only.
