@@ -331,7 +331,8 @@ Hand-off views and their sign-off runs
 
 ``make handoff`` writes the views of each design and level to
 ``build/handoff/DESIGN/LEVEL/``, with DESIGN ``frozen`` or ``eco`` and LEVEL
-``gccd_lane`` or ``gccd``. Each folder holds the GDS, the LEF, Liberty at the
+``gccd_lane`` or ``gccd``, and the metal-fixed top's to
+``build/handoff/metal_fix/gccd/``. Each folder holds the GDS, the LEF, Liberty at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
 the Verilog netlist, SPEF at each RC corner and one SDC for each mode (func and
 shift). The chip needs the ``gccd`` views. The lane's views come along because
