@@ -546,5 +546,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/model_check $(BUILD)/signoff $(ECO) $(HANDOFF) $(BUILD)/metal_fix
 
 # Metal fix of the ECO top
--include eco/metal_fix.mk
--include eco/metal_fix_stage.mk
+include eco/metal_fix.mk
+include eco/metal_fix_stage.mk
