@@ -1,11 +1,14 @@
-# Metal fix of release 1.2 on the kit-update ECO top: STATUS.uncorrectable_seen and ID version 0x02
-# Each patch is a diff from the repository's root (a/rtl/..., a/tb/...), applied with patch -p1 in build/metal_fix/src.
+# Metal fix of the kit-update ECO top
+# Release 1.2 added STATUS.uncorrectable_seen and ID version 0x02 (rtl.patch, tb.patch), and
+# release 1.3 keeps rst_n from clearing at once what the APB side reads (reset.patch). Each patch
+# is a diff from the repository's root (a/rtl/..., a/tb/...), applied in this order with patch -p1
+# in build/metal_fix/src.
 
 include tools/metal_fix.mk
 
 METAL_FIX := $(BUILD)/metal_fix
 METAL_FIX_SOURCE := $(METAL_FIX)/src
-METAL_FIX_PATCHES := eco/metal_fix/rtl.patch eco/metal_fix/tb.patch
+METAL_FIX_PATCHES := eco/metal_fix/rtl.patch eco/metal_fix/tb.patch eco/metal_fix/reset.patch
 
 RTL_gccd_metal_fix := $(call json_value,gccd_metal_fix,['files'])
 BENCH_gccd_metal_fix := $(call json_value,gccd_metal_fix,['bench']['files'])
