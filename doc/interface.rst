@@ -207,7 +207,8 @@ cycle with det_valid = 0. Codewords leave in arrival order.
 det_ready is 0 while CTRL.hold_input is 1, while both staging slots are full,
 for at most 132 cycles around each fill burst, and for three cycles after the
 release cycles of a core reset (see Resets). It is never 0 for any other
-reason outside reset. The four lanes set the sustained rate, as derived in
+reason outside reset. A codeword sent alone into an idle block leaves its last
+beat at dec at most 352 + 3,072 / D + 279 cycles after its last beat at det. The four lanes set the sustained rate, as derived in
 *Homburg-GCCD specification*, section Sustained rate, so under a full load
 both staging slots are often full and det_ready is low until a lane takes a
 fill.
@@ -359,9 +360,11 @@ cycle of that write on. Each reset clears the bit as it clears the counters.
      - 1
      - nothing changes
 
-CTRL.hold_input reaches det_ready within 4 clk cycles after the completing
-cycle of the write. Beats accepted before that are kept, and a codeword cut by
-the hold continues where it stopped once the hold is cleared.
+After a write of CTRL.hold_input = 1, a beat may still be accepted at the first
+four clk edges after the pclk edge that completes the write, and none from the
+fifth. A write of 0, or presetn, lets det_ready rise again within the same four
+edges. Beats accepted before the hold are kept, and a codeword cut by the hold
+continues where it stopped once the hold is cleared.
 
 
 Resets
@@ -392,7 +395,10 @@ synchronizers pass the resets straight through.
      - apb_pready = 0, apb_pslverr = 0. The streams run on.
      - CTRL returns to 0, so a hold is released. The counters and
        STATUS.uncorrectable_seen return to 0.
-       Decoding goes on, and events during the reset are not counted.
+       Decoding goes on, and events during the reset are not counted. An
+       event at the first two clk edges after the release may go uncounted as
+       well, and every later one is counted. STATUS.core_active reads 0 and is
+       1 again within 5 pclk cycles after the release, as after rst_n.
    * - both
      - all of the above
      - all of the above
@@ -455,7 +461,9 @@ Requests that meet
    * - a finished codeword due for its drain and a staged codeword that could
        fill the same lane
      - The drain is served first. A fill and a drain of one lane never
-       overlap.
+       overlap. A drain is due once the oldest codeword not yet drained has
+       finished in its lane, even while both reorder slots are full, so with
+       dec_ready held at 0 the block takes 11 codewords.
    * - finished codewords in several lanes
      - They are drained one at a time in arrival order. The next grant
        follows the last row of the previous drain at the top.

@@ -562,8 +562,9 @@ simply passed over. The choice shows at the ports as latency. An outer lane's
 fill, status, grant and drain all pass through the registers of the inner lane,
 so a codeword decoded in lane 0 or 3 leaves exactly 8 cycles later than the
 same codeword decoded in lane 1 or 2. The top bench's dispatch run measured
-2,761 and 2,753 cycles from the last beat at det to the last beat at dec for
-codeword 0 of top_stream.
+2,761 and 2,753 cycles between the clk edge that takes the last beat at det
+and the edge that takes the last beat at dec for codeword 0 of top_stream,
+that is 2,762 and 2,754 edges counting both.
 
 Collection and reorder
 ----------------------
@@ -577,7 +578,8 @@ rules:
   later than an inner lane's.
 * A drain is granted only when no fill to that lane is in flight, and no fill
   starts to a lane whose drain is due. When both are possible, the due drain
-  is served first.
+  is served first. *Homburg-GCCD interface*, section Requests that meet, gives
+  when a drain is due.
 * A drain is granted only when a reorder slot is free.
 * After a fill or drain to a lane, the top ignores that lane's status bits for
   16 cycles after the last row, because the status returns through registers.
