@@ -658,28 +658,37 @@ module gccd_tb;
 
   // Runs
   // A codeword spends up to 352 + 3,072 / D cycles in a lane, which sets the length of every
-  // run, so each run keeps to a few codewords.
+  // run, so each run but the workload keeps to a few codewords.
 
-  // The first two codewords fill the pipeline, so the interval is taken over the rest.
+  // The workload is a steady stream with dec_ready held high. Its interval is the mean over
+  // the last 16 intervals between last beats at dec, long after the lanes and both staging
+  // slots have filled. The intervals repeat every four codewords at D = 1, 2 and 4, so the
+  // window holds four whole periods. The mean from the third to the eighth codeword, while the
+  // pipeline fills, is printed as a note for comparison.
   // Dispatch gives an idle block's first codewords one to each free lane, so both staging
   // slots can be full only once every lane holds one. Until then det_ready may only drop
   // around fill bursts, which a lane that never takes a codeword would break.
-  task automatic run_workload();
-    int count;
-    int first;
+  localparam int WORKLOAD_CODEWORDS = 24;
+  localparam int STEADY_INTERVALS = 16;
+  localparam int FILL_FIRST = 2;
+  localparam int FILL_LAST = 7;
+
+  // Mean interval between the last beats of two codewords, in whole cycles
+  function automatic longint mean_interval(input int first, input int last);
     longint intervals;
-    longint span;
+    intervals = longint'(last - first);
+    return (last_beat_cycles[last] - last_beat_cycles[first] + intervals / 2) / intervals;
+  endfunction
+
+  task automatic run_workload();
     longint interval;
     longint rate_limit;
-    count = 8;
-    first = 2;
-    queue_cases(0, count);
+    queue_cases(0, WORKLOAD_CODEWORDS);
     wait_all_out("workload");
-    if (last_beat_cycles.size() == count) begin
-      intervals = longint'(count - 1 - first);
-      span = last_beat_cycles[count - 1] - last_beat_cycles[first];
-      interval = (span + intervals / 2) / intervals;
+    if (last_beat_cycles.size() == WORKLOAD_CODEWORDS) begin
+      interval = mean_interval(WORKLOAD_CODEWORDS - 1 - STEADY_INTERVALS, WORKLOAD_CODEWORDS - 1);
       $display("FIGURE codeword_interval %0d", interval);
+      $display("NOTE codeword_interval_fill %0d", mean_interval(FILL_FIRST, FILL_LAST));
 
       // Four lanes at their budget, or the top's own cost where that is slower, with 5% for
       // the fill and drain bursts that its two sides share

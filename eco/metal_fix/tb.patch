@@ -197,11 +197,11 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
 +
    // Runs
    // A codeword spends up to 352 + 3,072 / D cycles in a lane, which sets the length of every
-   // run, so each run keeps to a few codewords.
-@@ -674,7 +813,13 @@
-     count = 8;
-     first = 2;
-     queue_cases(0, count);
+   // run, so each run but the workload keeps to a few codewords.
+@@ -684,7 +823,13 @@
+     longint interval;
+     longint rate_limit;
+     queue_cases(0, WORKLOAD_CODEWORDS);
 -    wait_all_out("workload");
 +    fork
 +      wait_all_out("workload");
@@ -210,10 +210,10 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
 +        settle_pclk(20);
 +      end
 +    join
-     if (last_beat_cycles.size() == count) begin
-       intervals = longint'(count - 1 - first);
-       span = last_beat_cycles[count - 1] - last_beat_cycles[first];
-@@ -700,6 +845,29 @@
+     if (last_beat_cycles.size() == WORKLOAD_CODEWORDS) begin
+       interval = mean_interval(WORKLOAD_CODEWORDS - 1 - STEADY_INTERVALS, WORKLOAD_CODEWORDS - 1);
+       $display("FIGURE codeword_interval %0d", interval);
+@@ -709,6 +854,29 @@
      end
      settle_pclk(COUNT_SETTLE);
      check_counters("workload");
@@ -243,7 +243,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
    endtask
  
    // dec_ready low for a long stretch while the block is full
-@@ -764,13 +932,13 @@
+@@ -773,13 +941,13 @@
  
    task automatic run_apb();
      logic [11:0] unmapped [8] = '{12'h001, 12'h005, 12'h00C, 12'h011, 12'h024, 12'h100, 12'h804, 12'hFFC};
@@ -261,7 +261,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      check_counters("reset values");
  
      // Unmapped and read-only addresses
-@@ -780,9 +948,13 @@
+@@ -789,9 +957,13 @@
      end
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
      expect_write(ID_ADDRESS, 32'hFFFF_FFFF, 1'b1);
@@ -278,7 +278,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
  
      // Control register
      expect_write(CTRL_ADDRESS, 32'hFFFF_FFFF, 1'b0);
-@@ -811,12 +983,159 @@
+@@ -820,12 +992,159 @@
        expect_write(read_only[index], random_word(), 1'b1);
      end
      check_counters("after read-only writes");
@@ -439,7 +439,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 5;
      ready_percent = 90;
      queue_cases(0, 5);
-@@ -826,9 +1145,10 @@
+@@ -835,9 +1154,10 @@
      send_queue.delete();
      pulse_reset(1'b1, 1'b0, RESET_NS);
      queue_cases(3, 2);
@@ -452,7 +452,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_all_out("reset_core");
      settle_pclk(COUNT_SETTLE);
      check_counters("reset_core end");
-@@ -837,12 +1157,12 @@
+@@ -846,12 +1166,12 @@
      #(period_ns / 3.0);
      assert_core_reset();
      settle_pclk(3);
@@ -467,7 +467,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      expect_read(CTRL_ADDRESS, 32'h1, 1'b0);
      queue_cases(6, 1);
      wait_cycles(200);
-@@ -854,6 +1174,7 @@
+@@ -863,6 +1183,7 @@
    // presetn alone in mid-traffic, with an access set up during the reset, then one that clears a hold
    task automatic run_reset_apb();
      int waited;
@@ -475,7 +475,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 5;
      ready_percent = 85;
      queue_cases(0, 5);
-@@ -864,9 +1185,10 @@
+@@ -873,9 +1194,10 @@
        pulse_reset(1'b0, 1'b1, RESET_NS);
        begin
          wait (presetn === 1'b0);
@@ -487,7 +487,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
  
      waited = 0;
-@@ -894,6 +1216,7 @@
+@@ -903,6 +1225,7 @@
    task automatic run_reset_both();
      int kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
      int phase;
@@ -495,7 +495,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      gap_percent = 10;
      ready_percent = 80;
      queue_cases(random_below(codewords), 4);
-@@ -911,7 +1234,8 @@
+@@ -920,7 +1243,8 @@
        end
      join
      offer_in_reset = 1'b0;
@@ -505,7 +505,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_sent();
  
      // CODEWORDS_OUT in flight: presetn soon after the last beat of a codeword at dec
-@@ -1069,7 +1393,7 @@
+@@ -1078,7 +1402,7 @@
        pulse_reset(1'b0, 1'b1, RESET_NS);
        begin
          wait (presetn === 1'b0);
@@ -514,7 +514,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
        end
      join
      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
-@@ -1088,7 +1412,7 @@
+@@ -1097,7 +1421,7 @@
      join
      offer_in_reset = 1'b0;
      settle_pclk(4);
@@ -523,7 +523,7 @@ diff -ru a/tb/gccd_tb.sv b/tb/gccd_tb.sv
      wait_all_out("test_mode after rst_n");
      settle_pclk(COUNT_SETTLE);
      check_counters("test_mode after rst_n");
-@@ -1157,8 +1481,8 @@
+@@ -1166,8 +1490,8 @@
        end
        begin
          while (send_queue.size() > 0 || expect_queue.size() > 0) begin
