@@ -49,11 +49,11 @@ figures of R2 and R11 but none of the fixes.
      - serious
      - One drain at a time for the whole block. Fill and drain bursts win and
        the streams stall. The specification derives the sustained rate. At
-       D = 1 the lanes set it, about one codeword per 620 cycles
-       (4.1 Gbit/s), and the staging SRAMs' 384 cycles are no longer the limit.
-     - top +test=workload, FIGURE codeword_interval (580 cycles in the
-       top's sign-off run, run r05). Top +test=drains for the single
-       drain.
+       D = 1 the lanes set it, one codeword per 629 cycles (4.0 Gbit/s),
+       and the staging SRAMs' 384 cycles are no longer the limit.
+     - top +test=workload, FIGURE codeword_interval over the last 16 of
+       24 codewords (629 cycles in the top's sign-off bench, run r11). Top
+       +test=drains for the single drain.
    * - R3
      - C1 miscorrects bit (r, j). R2 applies the column entry, records the
        wrong value, and its own decode flips the bit back, so the next column

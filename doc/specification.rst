@@ -599,12 +599,14 @@ low, and the output side the same with the reorder reads stopped. The top
 alone could carry one codeword per about 384 cycles.
 
 At D = 1 the lanes are slower than that. A lane holds a codeword for at most
-2,483 cycles (see Pass schedule), so the four lanes take about one codeword per
-620 cycles, a little less when a lane fills its second slot while the first
-waits for its drain. The lanes therefore set the sustained rate, about
-16,384 x 155 MHz / 620 = 4.1 Gbit/s of codeword bits, or 3.6 Gbit/s of
+2,483 cycles (see Pass schedule), and under a steady stream the intervals
+between codewords at the output repeat as 384, 256, 384 and 1,493 cycles, one
+codeword per 629 cycles on average. The lanes therefore set the sustained
+rate, 16,384 x 155 MHz / 629 = 4.0 Gbit/s of codeword bits, or 3.5 Gbit/s of
 information bits. Both staging slots then stay full, and det_ready is low
-until a lane takes the oldest staged codeword.
+until a lane takes the oldest staged codeword. At D = 2 the intervals repeat
+as 384, 256, 384 and 655 cycles, and at D = 4 the top's 384 cycles set the
+rate.
 
 The bound that verification holds the block to comes from the lane's
 requirement, not from the schedule. A lane may take 352 + 3,072 / D cycles for
@@ -626,11 +628,16 @@ the RTL whose dispatch skips lane 3, or lanes 2 and 3, det_ready stayed low
 for 1,240 and 1,624 cycles before the sixth codeword, and the interval was
 930 and 1,058 cycles.
 
-The top bench's workload run measures the interval between the last beats of
-its codewords at the output, from the third codeword on, and prints it as
-``FIGURE codeword_interval``. It fails when the interval exceeds the bound
+The top bench's workload run sends 24 codewords with dec_ready held at 1. The
+first six fill the idle lanes and the staging slots, so the run takes the
+mean interval between the last beats at the output over the last 16
+codewords, four whole periods of the intervals above, and prints it as
+``FIGURE codeword_interval``. It fails when that interval exceeds the bound
 above, or when det_ready stays low for more than 132 cycles before the sixth
-codeword has arrived. On the frozen RTL the run measured 580 cycles.
+codeword has arrived. On the frozen RTL the run measured 629 cycles at D = 1
+(run r11). The mean from the third to the eighth codeword, while the pipeline
+fills, is printed apart as ``NOTE codeword_interval_fill`` (580 cycles), and
+no bound is held against it.
 
 Registers
 ---------
@@ -1278,7 +1285,7 @@ Each bench run is chosen with a plusarg (+test=NAME):
      - fills, grants, drains and status of the outer lanes through this one
    * - top
      - workload
-     - 8 codewords of top_stream at the sustained rate. Prints
+     - 24 codewords of top_stream at the sustained rate. Prints
        ``FIGURE codeword_interval`` and fails above the bound of section
        Sustained rate, or when det_ready stalls beyond a fill burst before
        the sixth codeword has arrived. Gives the activity for power.
