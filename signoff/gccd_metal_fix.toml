@@ -1,5 +1,6 @@
-# The ECO top after its first metal-only fix on spare cells (STATUS.uncorrectable_seen, ID version
-# 0x02), with the ECO lane, against the same limits
+# The ECO top after its metal-only fix on spare cells (release 1.2: STATUS.uncorrectable_seen, ID
+# version 0x02; release 1.3: rst_n reaches what the APB side reads through a pclk synchronizer),
+# with the ECO lane, against the same limits
 include = ["signoff/gccd.limits.toml", "signoff/gccd.common.toml"]
 design = "designs/gccd_metal_fix.json"
 
@@ -42,7 +43,7 @@ start = "build/eco/gccd/7_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_18_sdfrbpq_1_1"]
-reason = "the fix takes 19 spare cells into use where they stand (eco/metal_fix/connections.txt), which changes no cell or place; the spare flop spare_18_sdfrbpq_1_1 becomes a sink of the pclk tree, and the clock tree check counts it as a change; every other sink and tree cell, the ports, pins and outline keep the ECO top's state, and the masks from Via4 up are unchanged"
+reason = "the fix takes 23 spare cells into use where they stand and moves 31 pins of the design to other nets (eco/metal_fix/connections.txt), which changes no cell or place; the spare flop spare_18_sdfrbpq_1_1 becomes a sink of the pclk tree, and the clock tree check counts it as a change; every other sink and tree cell, the ports, pins and outline keep the ECO top's state, and the masks from Via4 up are unchanged"
 
 # Unread inputs: the fix reads apb_pwdata[1], the clear of STATUS.uncorrectable_seen
 [[allow]]

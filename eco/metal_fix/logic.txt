@@ -1,4 +1,5 @@
-# STATUS[1] uncorrectable_seen and ID version 0x02 in gates, for spare cells of the ECO top.
+# Release 1.2 (STATUS[1] uncorrectable_seen, ID version 0x02) and release 1.3 (the counters' reset)
+# in gates, for spare cells of the ECO top.
 # A line a gate: its name, its master, then PIN=NET for each pin that it uses. NET is a net of the
 # ECO top, a new net (metal_fix_*), or @INSTANCE/PIN for the net that now reaches that pin. The
 # pins left out stay on their tie cells. Each rewire line moves a pin of the design to a new net.
@@ -44,3 +45,40 @@ rewire u_apb_regs.apb_prdata[9]$_DFF_P_ D metal_fix_prdata_9
 # Between the decode and the read data, 400 um apart
 clear_relay      sg13g2_mux2_2    A0=metal_fix_clear_n X=metal_fix_clear_n_relay
 status_read      sg13g2_nor2_1    A=net16 B=metal_fix_status_select_n Y=metal_fix_status_read
+
+# Release 1.3. rst_n now reaches the counters, the sticky bit and the crossing's APB end only
+# through u_apb_cross_reset_sync, whose flops presetn alone clears and whose first stage takes
+# rst_n. net84 is presetn and net85 rst_n after their input buffers.
+rewire u_apb_cross_reset_sync.u_sync.first_stage$_DFF_PN0_ RESET_B net84
+rewire u_apb_cross_reset_sync.u_sync.q$_DFF_PN0_ RESET_B net84
+rewire u_apb_cross_reset_sync.u_sync.first_stage$_DFF_PN0_ D net85
+
+# The crossing's held totals lose their reset. A spare inverter left on its tie cell holds
+# RESET_B high for eight flops or fewer, within the fanout limit. rebuffer2464 drives held flops
+# alone, so its input moves instead of its eight loads.
+held_high_0      sg13g2_inv_1     Y=metal_fix_held_high_0
+rewire u_event_sync.held_uncorrectable[0]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_framing[1]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_sum[2]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_uncorrectable[1]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_sum[3]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_sum[0]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_sum[1]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+rewire u_event_sync.held_framing[0]$_DFFE_PN0P_ RESET_B metal_fix_held_high_0
+held_high_1      sg13g2_inv_1     Y=metal_fix_held_high_1
+rewire u_event_sync.held_sum[4]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_out[0]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_uncorrectable[2]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_framing[2]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_uncorrectable[3]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_sum[5]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_out[1]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+rewire u_event_sync.held_in[0]$_DFFE_PN0P_ RESET_B metal_fix_held_high_1
+held_high_2      sg13g2_inv_1     Y=metal_fix_held_high_2
+rewire u_event_sync.held_in[1]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire u_event_sync.held_sum[6]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire u_event_sync.held_sum[10]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire u_event_sync.held_sum[13]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire u_event_sync.held_sum[12]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire u_event_sync.held_sum[11]$_DFFE_PN0P_ RESET_B metal_fix_held_high_2
+rewire rebuffer2464 A metal_fix_held_high_2
