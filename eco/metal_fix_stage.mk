@@ -133,6 +133,31 @@ handoff-metal-fix: $(HANDOFF_FILES_metal_fix_gccd)
 
 include tools/metal_fix_checks.mk
 
+# Timing through the counters' clear pins into the read data, which the timer leaves out by
+# default: setup at the slow corner, hold at the fast one. The self-test must see a 2 ns bound fail.
+STA ?= sta
+CLEAR_TIMING := $(FIX)/clear_timing
+CLEAR_TIMING_ENVIRONMENT = GCCD_BUILD=$(FIX_TOP) GCCD_LANE=$(FIX_LANE) GCCD_KIT=$(KIT_UPDATE)/kit GCCD_SDC=$(SDC_gccd)
+CLEAR_TIMING_INPUTS = $(FIX_TOP)/7_final.v $(FIX_TOP)/7_final.spef $(FIX_LANE_FILES) scripts/clear_timing.tcl $(SDC_gccd)
+clear-timing-metal-fix: $(CLEAR_TIMING_INPUTS)
+	@mkdir -p $(CLEAR_TIMING)
+	@for corner in slow fast; do \
+	  $(CLEAR_TIMING_ENVIRONMENT) GCCD_CORNER=$$corner GCCD_REPORT=$(CLEAR_TIMING)/$$corner.txt \
+	    $(STA) -no_init -exit scripts/clear_timing.tcl > $(CLEAR_TIMING)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(CLEAR_TIMING)/$$corner.log; exit 1; }; \
+	  cat $(CLEAR_TIMING)/$$corner.txt; \
+	done
+clear-timing-selftest-metal-fix: $(CLEAR_TIMING_INPUTS)
+	@mkdir -p $(CLEAR_TIMING)
+	@if $(CLEAR_TIMING_ENVIRONMENT) GCCD_CORNER=slow GCCD_REPORT=$(CLEAR_TIMING)/selftest.txt GCCD_CLEAR_SELFTEST=1 \
+	    $(STA) -no_init -exit scripts/clear_timing.tcl > $(CLEAR_TIMING)/selftest.log 2>&1; then \
+	  echo "the clear timing check passed under a 2 ns bound"; exit 1; \
+	fi; \
+	grep -q "^CLEAR TIMING FAIL: setup slack" $(CLEAR_TIMING)/selftest.txt \
+	  || { echo "the clear timing check failed for another reason:"; tail -n 5 $(CLEAR_TIMING)/selftest.log; exit 1; }
+	@cat $(CLEAR_TIMING)/selftest.txt
+.PHONY: clear-timing-metal-fix clear-timing-selftest-metal-fix
+
 # The fixed top's release run, with no open item allowed, in a folder of its own
 signoff-release-metal-fix: metal-fix $(FIX_TOP)/1_synth.v
 	$(SIGNOFF) run signoff/gccd_metal_fix.toml --release --out $(BUILD)/signoff_release/gccd_metal_fix
