@@ -37,13 +37,15 @@ lib = ["build/eco/kit_update/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 rcx = "build/eco/kit_update/kit/IHP_rcx_patterns.rules"
 
 # A metal-only change of release 1.1's ECO top: the same cells in the same places, and the masks
-# from Via4 up as they were. The spare flop that the fix takes into use is the one exception.
+# from TopVia1 up as they were. The spare flop that the fix takes into use is the one exception.
+# Via4 and Metal5 change on one net alone, net4334, a trunk of the crossing's reset tree that
+# loses three held flops and so is routed again whole, on Metal1 to Metal4.
 [frozen]
 start = "build/eco/gccd/7_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_18_sdfrbpq_1_1"]
-reason = "the fix takes 23 spare cells into use where they stand and moves 31 pins of the design to other nets (eco/metal_fix/connections.txt), which changes no cell or place; the spare flop spare_18_sdfrbpq_1_1 becomes a sink of the pclk tree, and the clock tree check counts it as a change; every other sink and tree cell, the ports, pins and outline keep the ECO top's state, and the masks from Via4 up are unchanged"
+reason = "the fix takes 23 spare cells into use where they stand and moves 31 pins of the design to other nets (eco/metal_fix/connections.txt), which changes no cell or place; the spare flop spare_18_sdfrbpq_1_1 becomes a sink of the pclk tree, and the clock tree check counts it as a change; every other sink and tree cell, the ports, pins and outline keep the ECO top's state, and the masks from TopVia1 up are unchanged; Via4 and Metal5 lose the one segment of net4334, whose three held flops leave the reset tree"
 
 # Unread inputs: the fix reads apb_pwdata[1], the clear of STATUS.uncorrectable_seen
 [[allow]]
