@@ -9,6 +9,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
+STA ?= sta
 THREADS ?= 4
 BUILD := build
 
@@ -477,7 +478,8 @@ SIGNOFF_CHECKS := check-gccd_lane check-gccd scan-gccd_lane scan-gccd equiv-fina
                   correlation-eco-gccd_lane correlation-eco-gccd correlation-eco-selftest \
                   metal-fix-plan equiv-metal-fix spares-metal-fix spares-selftest-metal-fix check-metal-fix scan-metal-fix \
                   flat-timing-metal-fix clock-tree-metal-fix handoff-metal-fix views-metal-fix bench-metal-fix \
-                  gates-metal-fix gates-metal-fix-base clear-timing-metal-fix clear-timing-selftest-metal-fix
+                  gates-metal-fix gates-metal-fix-base clear-timing-metal-fix clear-timing-selftest-metal-fix \
+                  prove-reset-crossing prove-reset-crossing-base
 # Two top runs fit beside each other in memory, so the fixed top's runs go beside the other tops'.
 # Each of those pairs writes its output to a log, which is printed once both have ended. The
 # layouts are built by then, and the pairs call the sign-off command alone, since two makes side
@@ -526,7 +528,7 @@ CI_STEPS := design-gccd_lane design-gccd xcheck-gccd_lane xcheck-gccd fill-rule 
             eco-gccd banned-gccd spares-gccd check-eco-gccd scan-eco-gccd equiv-eco-gccd flat-timing-eco clock-tree-eco \
             metal-fix-plan metal-fix synth-metal-fix equiv-metal-fix spares-metal-fix spares-selftest-metal-fix check-metal-fix \
             scan-metal-fix flat-timing-metal-fix clock-tree-metal-fix bench-metal-fix gates-metal-fix gates-metal-fix-base \
-            clear-timing-metal-fix clear-timing-selftest-metal-fix \
+            clear-timing-metal-fix clear-timing-selftest-metal-fix prove-reset-crossing prove-reset-crossing-base \
             coverage-gccd_lane coverage-gccd mutants-gccd_lane mutants-gccd
 ci:
 	@passed=0; failed=0; open=0; \
@@ -549,3 +551,4 @@ clean:
 # Metal fix of the ECO top
 include eco/metal_fix.mk
 include eco/metal_fix_stage.mk
+include tb/formal/reset_crossing.mk

@@ -135,7 +135,6 @@ include tools/metal_fix_checks.mk
 
 # Timing through the counters' clear pins into the read data, which the timer leaves out by
 # default: setup at the slow corner, hold at the fast one. The self-test must see a 2 ns bound fail.
-STA ?= sta
 CLEAR_TIMING := $(FIX)/clear_timing
 CLEAR_TIMING_ENVIRONMENT = GCCD_BUILD=$(FIX_TOP) GCCD_LANE=$(FIX_LANE) GCCD_KIT=$(KIT_UPDATE)/kit GCCD_SDC=$(SDC_gccd)
 CLEAR_TIMING_INPUTS = $(FIX_TOP)/7_final.v $(FIX_TOP)/7_final.spef $(FIX_LANE_FILES) scripts/clear_timing.tcl $(SDC_gccd)

@@ -112,9 +112,8 @@ module proof_reset_crossing
   // rst_n spans two rising edges of pclk
   // The minimum reset length of 4 cycles of the slower clock (Homburg-GCCD interface, section
   // Resets) holds rst_n low across at least three. We assume only the two that the counters'
-  // synchronizer needs. With one, rst_n clears
-  // the crossing's core end while its APB end goes on, and a send can change the held totals
-  // while event_update is high.
+  // synchronizer needs. With one, rst_n clears the crossing's core end while its APB end goes
+  // on, and a send can change the held totals while event_update is high.
   logic [1:0] reset_edges = '0;
 
   always_ff @(posedge global_clock) begin
