@@ -153,7 +153,7 @@ endef
 .PHONY: tools-check
 tools-check:
 	@missing=0; \
-	for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) $(OPENROAD); do \
+	for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) $(OPENROAD) $(STA) sby yices-smt2; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	for path in $(KIT_REF)/sg13g2_stdcell $(KIT_REF)/sg13g2_sram $(FLOW_HOME)/platforms/ihp-sg13g2 /opt/signoff/sdc.tcl; do \
