@@ -424,8 +424,11 @@ An access in the first cycle after a reset ends sees the reset state:
   just after the release.
 
 A reset of one domain during a crossing handshake clears both ends of the
-crossing. An event whose handshake is in flight is then not counted, and no
-event is ever counted twice or carried over the reset.
+crossing. presetn clears both at once. rst_n clears the core end at once and
+reaches the APB end, with the counters, through a two-flop synchronizer in
+pclk, so what an APB read returns changes only with pclk. An event whose
+handshake is in flight is then not counted, and no event is ever counted twice
+or carried over the reset.
 
 
 Requests that meet

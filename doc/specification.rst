@@ -676,7 +676,8 @@ rst_n resets the core domain and presetn the APB domain. Each is asserted
 asynchronously and released through a two-flop synchronizer
 (``gccd_reset_sync``) in its own domain. Each end of a crossing is also reset
 by a synchronized copy of the other domain's reset, so either reset clears any
-handshake in flight and the counters.
+handshake in flight and the counters. From release 1.3 the APB end sees rst_n
+only through a synchronizer in pclk (section Reset crossing).
 
 .. list-table::
    :header-rows: 1
@@ -1097,13 +1098,17 @@ output wired into the design, and on a plan whose cluster lacks its AOI21.
 Metal fix
 =========
 
-Release 1.2 changes the ECO top in its metal masks alone. It adds
-STATUS[1] ``uncorrectable_seen`` and moves ID's version from 0x01 to 0x02, as
-*Homburg-GCCD interface* gives for both revisions. The lanes, the frozen
-design and the kit-update ECO stay as they are. The RTL change is a patch
-(``eco/metal_fix/rtl.patch``) that make applies to a copy of the RTL, and the
-patched RTL is synthesised again, so that the sign-off's equivalence check
-proves the fixed netlist against it.
+Releases 1.2 and 1.3 change the ECO top in its metal masks alone. Release 1.2
+adds STATUS[1] ``uncorrectable_seen`` and moves ID's version from 0x01 to
+0x02, as *Homburg-GCCD interface* gives for both revisions. Release 1.3 keeps
+rst_n from clearing at once any register that an APB read returns (section
+Reset crossing below). The lanes, the frozen design and the kit-update ECO
+stay as they are. The RTL changes are patches (``eco/metal_fix/rtl.patch``,
+then ``eco/metal_fix/reset.patch``) that make applies to a copy of the RTL,
+and the patched RTL is synthesised again, so that the sign-off's equivalence
+check proves the fixed netlist against it. One metal fix of the ECO top
+carries both, so release 1.3's masks replace release 1.2's, and the base
+layers and the masks from Via4 up are release 1.1's in both.
 
 Logic
 -----
@@ -1216,7 +1221,9 @@ spliced in.
      - State
    * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
      - changed
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+   * - Via4, Metal5
+     - changed in release 1.3 on one net, ``net4334``
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged, held by the sign-off's ``[frozen] layers``
    * - every layer below Metal1
      - unchanged, held by ``[frozen] keep = base_layers``
@@ -1225,7 +1232,63 @@ Metal4 changes because ``apb_pwdata[1]``'s pin is on Metal4, and Metal1
 because the spares' tie connections come off. Four of the nets that the fix
 joins run partly on Metal5 (the ID read term, the fourth held count, the pclk
 leaf and the counters' reset), which is why they keep their wires and take
-branches: routed whole they would have moved Metal5 and Via4 as well.
+branches: routed whole they would have moved Metal5 and Via4 as well. Release
+1.3 could not avoid that for ``net4334``, a trunk of the crossing's reset tree.
+Three held flops hang on it directly and must leave it, and a net that loses
+pins is routed again whole, so its one Metal5 segment and Via4 go. Trimming the
+old wires back to the remaining pins would have kept both masks, which the
+route step does not do.
+
+Reset crossing
+--------------
+
+Up to release 1.2, ``u_apb_cross_reset_sync`` took rst_n && presetn as its
+asynchronous reset, so its output, the counters' clear, fell at once with
+rst_n. pclk runs on through a core reset and ``apb_prdata`` loads the
+addressed register at every pclk edge, so rst_n falling just before an edge
+could tear a counter read, each bit taking the old value or 0 on its own. The
+crossing's held totals had the same fault: rst_n cleared them at once while
+the APB side might be adding them.
+
+In release 1.3 the synchronizer's flops are cleared by presetn alone, and its
+first stage takes rst_n as data. The counters, ``uncorrectable_seen`` and the
+crossing's APB end are then cleared just after the second pclk edge that sees
+rst_n low, and change only just after pclk edges, so a read always samples a
+settled value. presetn still clears them at once, while no APB transfer can
+complete. The held totals lose their reset and change only when the core side
+sends, which the handshake keeps apart from the APB side's update. rst_n
+still clears the core end's request and pending totals at once. A request that
+this turns over is seen by the APB side no earlier than rst_n itself, so the
+update it starts falls no earlier than the pclk edge that clears the counters,
+and its sum is never read.
+
+In gates the change moves three pins of the synchronizer (both clears to
+presetn after its input buffer, the first stage's D to rst_n after its
+buffer) and takes three spare inverters, left on their tie cells, to hold the
+held totals' RESET_B pins high, eight or fewer each. One buffer of the old
+reset tree drove held flops alone, so its input moves instead of its loads.
+The inverters are in clusters ``spare_32`` and ``spare_34``, at the crossing,
+with their longest join 104 um.
+
+The proof ``make prove-reset-crossing`` checks the top, with its datapath
+units as black boxes and pclk, clk, rst_n and presetn as independent inputs,
+for two properties: every register that an APB read returns, and the
+crossing's APB end, changes only at a pclk edge while presetn is high, and the
+totals that the counters add stay still while they are added. It assumes
+only that rst_n stays low across two rising pclk edges, which the minimum
+reset length of *Homburg-GCCD interface*, section Resets, more than gives. A
+shorter pulse could clear the core end without the APB end, and a new send
+could then change the totals during an update. The proof is unbounded (PDR),
+and a bounded search to 48 steps finds nothing either.
+``make prove-reset-crossing-base`` runs the same proof on release 1.2's RTL,
+which must fail. It does, with a counter cleared between two pclk edges at
+step 17. Each failing property stands for a torn read, since the zero-delay
+model cannot tear a bit itself.
+
+``make clear-timing-metal-fix`` times the new pclk paths from the
+synchronizer through the counters' clear pins into the read data, which the
+timer leaves out by default (setup +14.714 ns at the slow corner, hold
++0.569 ns at the fast one, on the flow's extraction).
 
 Findings for the next base revision: a spare whose output lies under other
 nets' wires is of no use to a metal fix, so the ECO's router should keep the
