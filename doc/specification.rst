@@ -1168,7 +1168,7 @@ nearest the nets it joins, then moves gates one at a time while that lowers
 the longest join, and writes ``eco/metal_fix/connections.txt``, which make
 holds equal to the query's result. A join is an output's farthest load, or an
 input's nearest pin on its net of the design. The decode lies at the north
-edge and the read data 400 um south of it, so the fix uses five clusters:
+edge and the read data 400 um south of it, so the fix uses six clusters:
 
 .. list-table::
    :header-rows: 1
@@ -1183,19 +1183,22 @@ edge and the read data 400 um south of it, so the fix uses five clusters:
      - MUX2, NOR2
      - 233
    * - ``spare_18``, ``spare_34`` (at the read data and held counts)
-     - scan flop, 2 MUX2, AND2, OR2, 2 NOR2, NAND2
+     - scan flop, 2 MUX2, AND2, OR2, 2 NOR2, NAND2, INV
      - 156
+   * - ``spare_32`` (at the crossing)
+     - 2 INV
+     - 104
    * - ``spare_19``
      - MUX2, OR2
      - 133
 
 .. figure:: gccd_metal_fix.png
 
-   The fix in the top region north of 860 um: its 20 spares (green) among the
-   other spares (red, tie cells orange), and the wires that it adds (white),
-   from the pwdata[1] pin at the north edge down to the read data and held
-   counts. Drawn by ``make metal-fix-map`` from run r10's layouts. The SRAM
-   pairs are blue.
+   The fix in the top region north of 860 um: its 23 spares (green) among the
+   other spares (red, tie cells orange), and the wires that it adds or routes
+   again (white), from the pwdata[1] pin and the reset synchronizers at the
+   north edge down to the read data and the crossing. Drawn by
+   ``make metal-fix-map`` from run r11's layouts. The SRAM pairs are blue.
 
 Every join is within the reach of 293 um. The router found no access point
 on the outputs of four spares, which wires of the ECO's routing cover
