@@ -52,7 +52,7 @@ figures of R2 and R11 but none of the fixes.
        D = 1 the lanes set it, one codeword per 629 cycles (4.0 Gbit/s),
        and the staging SRAMs' 384 cycles are no longer the limit.
      - top +test=workload, FIGURE codeword_interval over the last 16 of
-       24 codewords (629 cycles in the top's sign-off bench, run r11). Top
+       24 codewords (629 cycles in the top's sign-off bench, run r12). Top
        +test=drains for the single drain.
    * - R3
      - C1 miscorrects bit (r, j). R2 applies the column entry, records the

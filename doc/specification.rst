@@ -635,7 +635,7 @@ codewords, four whole periods of the intervals above, and prints it as
 ``FIGURE codeword_interval``. It fails when that interval exceeds the bound
 above, or when det_ready stays low for more than 132 cycles before the sixth
 codeword has arrived. On the frozen RTL the run measured 629 cycles at D = 1
-(run r11). The mean from the third to the eighth codeword, while the pipeline
+(run r12). The mean from the third to the eighth codeword, while the pipeline
 fills, is printed apart as ``NOTE codeword_interval_fill`` (580 cycles), and
 no bound is held against it.
 
@@ -1198,7 +1198,7 @@ edge and the read data 400 um south of it, so the fix uses six clusters:
    other spares (red, tie cells orange), and the wires that it adds or routes
    again (white), from the pwdata[1] pin and the reset synchronizers at the
    north edge down to the read data and the crossing. Drawn by
-   ``make metal-fix-map`` from run r11's layouts. The SRAM pairs are blue.
+   ``make metal-fix-map`` from run r12's layouts. The SRAM pairs are blue.
 
 Every join is within the reach of 293 um. The router found no access point
 on the outputs of four spares, which wires of the ECO's routing cover

@@ -66,7 +66,7 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Clock trees | project goals of 0.15 ns within a level and 0.25 ns between neighbouring lanes' port registers | lane 0.132, top's own 0.125, between lanes 0.139 ns | lane 0.136, top's own 0.141, between lanes 0.164 ns | r06, r09 (`make clock-tree`, `clock-tree-eco`) |
 | Decoder units | D from 1 to 4 | D = 1, nearest the 29,000-cell estimate | the same | r01 (synth-4) |
 | Lane cycles per codeword | at most 352 + 3,072/D = 3,424 | 2,483 | the same RTL | r06 (lane sign-off bench) |
-| Sustained codeword interval | at most 3,424 / 4 = 856 cycles | 629 cycles in the steady state (last 16 of 24 codewords), every lane takes codewords | the same RTL | r11 (top sign-off bench and goal) |
+| Sustained codeword interval | at most 3,424 / 4 = 856 cycles | 629 cycles in the steady state (last 16 of 24 codewords), every lane takes codewords | the same RTL | r12 (top sign-off bench and goal) |
 | Lane size | about 29,000 cells, four SRAMs | 41,508 cells after synthesis, 13,462 registers | 64,802 placed cells, of which 742 spares, 265 tie cells | r06 (sign-off size), r09 (placement) |
 | Top size | about 18,000 own cells, eight SRAMs | 6,711 own cells after synthesis | 16,923 placed own cells, of which 546 spares, 195 tie cells | r06 (sign-off size), r09 (placement) |
 | Lane utilization | 62% | 62.0% at floorplan, 68.3% routed | 70.8% with the spares (ECO bound 72%) | place-3, r06, r09 (sign-off placement) |
