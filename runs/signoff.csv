@@ -1,6 +1,6 @@
 name,figure,value
 gccd,aspect_ratio,4.50037
-gccd,bench_codeword_interval,580
+gccd,bench_codeword_interval,629
 gccd,cell_area_um2,229170
 gccd,core_area_um2,1.05963e+07
 gccd,die_area_um2,1.0675e+07
@@ -15,7 +15,7 @@ gccd,synth_cells,6711
 gccd,timed_endpoints,12460
 gccd,wire_length_um,1.29932e+06
 gccd_eco,aspect_ratio,4.50037
-gccd_eco,bench_codeword_interval,580
+gccd_eco,bench_codeword_interval,629
 gccd_eco,cell_area_um2,259113
 gccd_eco,core_area_um2,1.05963e+07
 gccd_eco,die_area_um2,1.0675e+07
@@ -24,7 +24,7 @@ gccd_eco,exceptions,10
 gccd_eco,hold_slack_ns,0.055872
 gccd_eco,max_delays_ns,66.45
 gccd_eco,period_ns,6.45
-gccd_eco,power_mw,263.571
+gccd_eco,power_mw,265.489
 gccd_eco,setup_slack_ns,0.363312
 gccd_eco,synth_cells,6711
 gccd_eco,timed_endpoints,12460
@@ -60,17 +60,17 @@ gccd_lane_eco,synth_cells,41508
 gccd_lane_eco,timed_endpoints,57402
 gccd_lane_eco,wire_length_um,3.71892e+06
 gccd_metal_fix,aspect_ratio,4.50037
-gccd_metal_fix,bench_codeword_interval,580
+gccd_metal_fix,bench_codeword_interval,629
 gccd_metal_fix,cell_area_um2,259113
 gccd_metal_fix,core_area_um2,1.05963e+07
 gccd_metal_fix,die_area_um2,1.0675e+07
-gccd_metal_fix,excepted_endpoints,2055
+gccd_metal_fix,excepted_endpoints,1965
 gccd_metal_fix,exceptions,10
-gccd_metal_fix,hold_slack_ns,0.056946
+gccd_metal_fix,hold_slack_ns,0.057416
 gccd_metal_fix,max_delays_ns,66.45
 gccd_metal_fix,period_ns,6.45
-gccd_metal_fix,power_mw,263.298
-gccd_metal_fix,setup_slack_ns,0.369809
-gccd_metal_fix,synth_cells,6729
-gccd_metal_fix,timed_endpoints,12466
-gccd_metal_fix,wire_length_um,1.37282e+06
+gccd_metal_fix,power_mw,265.355
+gccd_metal_fix,setup_slack_ns,0.375321
+gccd_metal_fix,synth_cells,6705
+gccd_metal_fix,timed_endpoints,12408
+gccd_metal_fix,wire_length_um,1.37305e+06
