@@ -6,7 +6,9 @@ The architecture plan was reviewed before any design work by reviewers who
 had no part in it, working from the requirements and the plan alone. Each
 finding came with a concrete failing case, and the plan was fixed before the
 specification was written. No requirement was eased. S1 and S2 are two further
-faults found on the same plan afterwards and fixed in the same way.
+faults found on the same plan afterwards and fixed in the same way. S3 was
+found in the released design after release 1.2 and is mended by release 1.3's
+metal fix.
 
 The table keeps each finding with the test or run that covers it. Bench runs
 are named by their testbench and plusargs (the lane bench is
@@ -172,3 +174,15 @@ figures of R2 and R11 but none of the fixes.
        only stops further reads.
      - top +test=backpressure, with the bench's assertion that dec_valid and
        its data hold until accepted
+   * - S3
+     - rst_n falls just before a pclk edge while APB reads a counter. The
+       counters' clear fell at once with rst_n, and pclk runs on through a
+       core reset, so each bit of the read could take the old value or 0 on
+       its own. The crossing's held totals were cleared the same way while
+       the APB side could be adding them.
+     - serious
+     - rst_n reaches the counters, STATUS.uncorrectable_seen and the
+       crossing's APB end only through a two-flop synchronizer in pclk, and
+       the held totals have no reset (specification, section Metal fix).
+     - ``make prove-reset-crossing`` (release 1.3 proved) and
+       ``make prove-reset-crossing-base`` (release 1.2 fails), run r12

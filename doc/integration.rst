@@ -512,7 +512,8 @@ the scan test.
 Revisions
 =========
 
-Three layouts of the top exist. Each later one starts from the one above it.
+Four layouts of the top exist. Each later one starts from the ECO top, and 1.3's replaces
+1.2's, which the repository builds at commit c3b56e3.
 
 .. list-table::
    :header-rows: 1
@@ -537,21 +538,34 @@ Three layouts of the top exist. Each later one starts from the one above it.
      - Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask is
        1.1's
      - 0x6CCD_0241
+     - commit c3b56e3, ``build/handoff/metal_fix/gccd/``
+   * - 1.3
+     - metal fix of 1.1's ECO top on its spares, 1.2's change and the reset
+       crossing
+     - Metal1 to Metal5 and Via1 to Via4, Via4 and Metal5 on one net alone;
+       the base layers and TopVia1 up are 1.1's
+     - 0x6CCD_0241
      - ``build/handoff/metal_fix/gccd/``
 
-Release 1.2 uses 1.1's ECO lane unchanged, so its lane views are those in
-``build/handoff/eco/gccd_lane/``. Its top adds STATUS[1]
+Releases 1.2 and 1.3 use 1.1's ECO lane unchanged, so their lane views are those in
+``build/handoff/eco/gccd_lane/``. Release 1.2's top adds STATUS[1]
 ``uncorrectable_seen`` and reads 0x6CCD_0241 at ID, as *Homburg-GCCD
 interface* gives, and its STATUS accepts writes. The fixed top has 1.1's
 outline and 275 pins. Its Liberty gains a setup and a hold arc at
 ``apb_pwdata[1]``, which 1.1 left unread, so 30 data bits now drive nothing.
 ``make views-metal-fix`` checks its LEF and Liberty against its layout.
 
-After the fix the top keeps 526 of its 546 spares. The fix took 20 from five
-clusters near ``u_apb_regs`` (specification, section Metal fix): 8 from
-``spare_26``, 5 from ``spare_34``, 3 from ``spare_18`` and 2 each from
-``spare_19`` and ``spare_23``. The other 34 clusters are whole, and both spare
-flops of every cluster but ``spare_18`` are left. The outputs of
+Release 1.3 reads the same at its ports, but for one thing. rst_n now reaches
+the counters, STATUS.uncorrectable_seen and the crossing's APB end through a
+synchronizer in pclk, so they clear at the second pclk edge after rst_n falls
+and an APB read never returns a value torn by the reset. ID still reads
+0x6CCD_0241, so software cannot tell 1.3 from 1.2 by ID.
+
+After release 1.3's fix the top keeps 523 of its 546 spares. The fix took 23
+from six clusters near ``u_apb_regs`` and the crossing (specification, section
+Metal fix): 8 from ``spare_26``, 6 from ``spare_34``, 3 from ``spare_18`` and 2
+each from ``spare_19``, ``spare_23`` and ``spare_32``. The other 33 clusters
+are whole, and both spare flops of every cluster but ``spare_18`` are left. The outputs of
 ``spare_26_inv_1_1``, ``spare_26_nor2_1_1``, ``spare_23_or2_1_0`` and
 ``spare_23_buf_1_0`` lie under wires of the ECO's routing, so a later fix
 should count them out.
