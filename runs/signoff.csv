@@ -9,7 +9,7 @@ gccd,exceptions,10
 gccd,hold_slack_ns,0.074688
 gccd,max_delays_ns,66.45
 gccd,period_ns,6.45
-gccd,power_mw,255.425
+gccd,power_mw,257.239
 gccd,setup_slack_ns,0.45272
 gccd,synth_cells,6711
 gccd,timed_endpoints,12460
