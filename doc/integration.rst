@@ -485,8 +485,8 @@ the lane's lower-left x (40.32, 1523.04, 3965.76 and 5448.48 um).
      - 1068.58, 1277.36
 
 A fix takes a spare into use by changing Metal1 to Metal5 and Via1 to Via4
-at most. Release 1.2's fix changed Metal1 to Metal4 and Via1 to Via3 (section
-Revisions). Every layer up to Cont stays, so the base masks are reused. TopVia1 and
+at most. Release 1.2's fix changed Metal1 to Metal4 and Via1 to Via3, and
+release 1.3's changes Via4 and Metal5 as well, on one net (section Revisions). Every layer up to Cont stays, so the base masks are reused. TopVia1 and
 TopMetal1 carry the power grid and stay as they are, and TopMetal2 belongs to
 the chip. The fix opens the spare's inputs from its tie net at the pins, wires
 its inputs and output, and reroutes only the nets that it changes. The other

@@ -247,9 +247,10 @@ is unmapped.
 Release 1.2 is a metal-only fix of the kit-update ECO design. It adds
 STATUS.uncorrectable_seen, so that firmware learns of an uncorrectable
 codeword without reading UNCORRECTABLE on every poll, and it raises the ID
-version, so that firmware can tell the two dies apart by ID[15:8]. The
-registers below are those of release 1.2, and the table gives what differs in
-release 1.1 and earlier.
+version, so that firmware can tell the two dies apart by ID[15:8]. Release 1.3
+changes only how rst_n reaches the counters (section Resets) and keeps ID
+0x6CCD_0241. The registers below are those of releases 1.2 and 1.3, and the
+table gives what differs in release 1.1 and earlier.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -262,7 +263,7 @@ release 1.1 and earlier.
      - 0x6CCD_0141
      - reads 0
      - pslverr = 1, nothing changes
-   * - 1.2 (metal fix)
+   * - 1.2 and 1.3 (metal fix)
      - 0x6CCD_0241
      - uncorrectable_seen
      - pslverr = 0, a 1 in bit 1 clears uncorrectable_seen

@@ -9,7 +9,8 @@ Runs r07 (``r07_closure``) and r08 (``r08_release_1_0_1``) made sign-off runs on
 the release-1 layouts only, so they have no rows of their own. Run r09 (``r09_release_1_1``)
 rebuilt the ECO of both levels with spare cells; its frozen layouts are release 1's. Run r10
 (``r10_release_1_2``) made the metal fix of the ECO top on its spares; its other layouts are
-release 1.1's. ``signoff.csv`` holds the main figures of the last recorded sign-off run
+release 1.1's. Run r11 (``r11_release_1_2_clean``) repeated r10's ``make signoff`` from a clean
+checkout with the same figures, and run r12 (``r12_release_1_3``) made release 1.3's metal fix. ``signoff.csv`` holds the main figures of the last recorded sign-off run
 of each level, as ``signoff run --record`` writes them, and the sign-off
 command's record check compares every later run with it. ``reports/`` holds
 excerpts of the sign-off, flat timing and tree reports, each headed by the
@@ -239,3 +240,14 @@ layouts, and the file's history in the repository holds the earlier ones.
      - 0
      - 10,675,018 die
      - r10_release_1_2
+   * - release-1.3 metal fix
+     - fc7d0a4
+     - top, D = 1, metal fix of the release-1.1 ECO top (releases 1.2 and 1.3)
+     - metal fix, final (GDS), whole sign-off run
+     - +0.420
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 10,675,018 die
+     - r12_release_1_3
