@@ -559,7 +559,8 @@ Release 1.3 reads the same at its ports, but for one thing. rst_n now reaches
 the counters, STATUS.uncorrectable_seen and the crossing's APB end through a
 synchronizer in pclk, so they clear at the second pclk edge after rst_n falls
 and an APB read never returns a value torn by the reset. ID still reads
-0x6CCD_0241, so software cannot tell 1.3 from 1.2 by ID.
+0x6CCD_0241, so software cannot tell 1.3 from 1.2 by ID. Its hand-off LEF equals
+1.2's, and its Liberty has the same pins and arcs (run r12).
 
 After release 1.3's fix the top keeps 523 of its 546 spares. The fix took 23
 from six clusters near ``u_apb_regs`` and the crossing (specification, section
