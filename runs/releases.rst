@@ -189,4 +189,36 @@ row recorded (commit 79a25fe), the fixed top's whole run on the same build passe
 The fixed top reads setup +0.370 ns and hold +0.057 ns at sign-off, against the ECO top's
 +0.363 and +0.056, and its flat hold is +0.077 ns at the fast corner.
 
-Record: ``r10_release_1_2.rst``.
+Run r11 ran ``make signoff`` again on a clean checkout of commit c3b56e3, with the completed
+record, in 2 hours 9 minutes. The ECO lane, ECO top, fixed top, lane and top gave SIGNOFF PASS with run r10's
+figures, the fixed top's release run passed, and all 43 own checks passed, so the command ended
+with status 0.
+
+Records: ``r10_release_1_2.rst``, ``r11_release_1_2_clean.rst``.
+
+Release 1.3 (run r12)
+---------------------
+
+Release 1.3 mends a reset-domain crossing that every earlier release had. The counters' clear at
+the top fell at once with rst_n, while pclk runs on through a core reset and the APB read data
+samples the counters at every pclk edge, so rst_n falling just before an edge could tear a read.
+rst_n now reaches the counters, STATUS.uncorrectable_seen and the crossing's APB end only through
+a two-flop synchronizer in pclk, and the crossing's held totals have no reset. The change is a
+third patch (``eco/metal_fix/reset.patch``) and more lines of the same metal fix, so one metal fix
+of the ECO top carries releases 1.2 and 1.3 and replaces 1.2's masks. It takes 23 spares and moves
+29 other cells' pins. Via4 and Metal5 change on one net, whose three held flops had to leave it.
+ID stays 0x6CCD_0241.
+
+``make prove-reset-crossing`` proves on the top that everything an APB read returns changes only at
+pclk edges, and fails on release 1.2's RTL as it must. ``make clear-timing-metal-fix`` times the
+new pclk paths through the counters' clear pins, which the timer leaves out by default.
+
+The top bench's workload run now measures the steady state, 629 cycles between codewords at D = 1
+over the last 16 of 24 codewords, where the old window of codewords 3 to 8 gave 580 while the
+pipeline filled. The tops' records carry the new figure and the power on the longer workload.
+
+Run r12 made the fixed top's whole sign-off run on the working build (SIGNOFF PASS, setup
++0.375 ns, hold +0.057 ns, 33 checks) after a first whole run with ``--record``, and its release
+run passed with 33 checks. A clean-checkout ``make signoff`` of release 1.3 has not been run.
+
+Record: ``r12_release_1_3.rst``.
