@@ -6,16 +6,17 @@ and columns in nested BCH codes over GF(2^8) with outer Reed-Solomon codes acros
 top stages codewords from a 64-bit detector stream in SRAM, four identical lanes decode them,
 and they leave in order as a 64-bit stream with a status word, with the registers on APB3. The
 lane is hardened once and placed four times (levels `gccd_lane` and `gccd`), and the block is
-delivered as the frozen design, its kit-update ECO, and that ECO's first metal-only fix (release
-1.2), which goes into the chip.
+delivered as the frozen design, its kit-update ECO, and that ECO's metal-only fix (release 1.3,
+which carries release 1.2's change and keeps rst_n from tearing APB reads), which goes into the
+chip.
 
 <img src="doc/gccd_eco_routed.png" width="640" alt="The routed ECO strip, run r09: lanes 0 and 1, the top region with its staging and reorder SRAMs, lanes 2 and 3">
 
 ## Building and testing
 
 The tools needed are the sign-off command `signoff`, OpenROAD, the synthesis, layout, simulation
-and equivalence tools in [tools/README.rst](tools/README.rst), Yosys and SymbiYosys for
-`make prove-mutants`, the IHP SG13G2 PDK (`$PDK_ROOT`) with its flow platform (`$FLOW_HOME`),
+and equivalence tools in [tools/README.rst](tools/README.rst), OpenSTA (`sta`), Yosys and
+SymbiYosys with Yices for `make prove-mutants` and the reset crossing proof, the IHP SG13G2 PDK (`$PDK_ROOT`) with its flow platform (`$FLOW_HOME`),
 and Python 3 with NumPy. `make tools-check` names what is missing. Everything is built under
 `build/`, a stage is redone only when its inputs change, and `THREADS` (4 by default) sets each
 tool's threads.
@@ -24,7 +25,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the sign
 lock, design, bench, coverage and mutant checks, the four-state reset check and the fill-rule
 bench. It takes both levels and their kit-update ECO through GDS with `signoff run --early`,
 the floorplan, scan, equivalence, banned-cell and spare-cell checks and flat timing, and the
-metal fix through its routing, its equivalence proof, its own checks and its gate-level runs. A layout
+metal fix through its routing, its equivalence proof, its own checks and its gate-level runs,
+with the reset crossing proof on release 1.3 and its expected failure on release 1.2. A layout
 stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and from
 routing on also on an unrouted net, a router DRC violation or negative slack. At the top the
 sign-off command judges endpoints from the clock tree on, since unread APB data bits count as
@@ -33,12 +35,10 @@ unconstrained. The early run fails on a constraint that matches nothing. A step 
 
 `make signoff` builds all five designs from RTL to GDS (both levels frozen and ECO, and the
 metal-fixed top), then makes the six sign-off runs, the fixed top's beside another top's, and
-the project's own checks. CI leaves it out, and `make prove-mutants` runs outside both. In
-release 1.2 (run r10) `make signoff` took 3 hours 47 minutes from a clean checkout: 16 minutes to build,
-60 for the ECO lane, 32 for the ECO and fixed tops together, 54 for the lane, 32 for the top and
-the fixed top's release run together, and 18 for the own checks. The CI rehearsal
-(`.ci/run`) passed its first 52 steps in 55 minutes, and we stopped it in its last, the top's
-mutants, to free memory for the release run. Each stage
+the project's own checks. CI leaves it out, and `make prove-mutants` runs outside both. For
+release 1.2 (run r11, commit c3b56e3) `make signoff` took 2 hours 9 minutes from a clean checkout.
+The CI rehearsal (`.ci/run` on a clean clone of commit 55025fd, with an empty HOME) passed all
+57 steps in 36 minutes. Each stage
 and check also runs alone, for both levels or one (`make place`, `make final-gccd_lane`,
 `make eco`, `make equiv-final`, `make flat-timing`, `make spares` and so on), `make handoff`
 writes the hand-off views, and `make picture` draws the layouts.
@@ -48,7 +48,8 @@ writes the hand-off views, and `make picture` draws the layouts.
 The RTL is frozen at commit 0b70900 (*Homburg-GCCD specification*, section RTL freeze). The
 frozen design's figures come from run r06 (commit 7dcfa48), which runs r08 and r09 repeated to
 the last digit, or from run r07 on the same layouts, the ECO's from run r09 (commit f56ca42),
-which run r10 repeated, and the metal fix's from run r10 (commit 1b51536).
+which runs r10 and r11 repeated, and the metal fix's from run r12 (release 1.3, commit fc7d0a4).
+Release 1.2's layout builds at commit c3b56e3 (run r11).
 Sign-off times setup at the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V,
 -40 C), with its own extraction and 5% derate, and times the ECO with the updated kit (its
 Liberty and 12% more wire capacitance on Metal1 to Metal5).
@@ -82,21 +83,22 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Equivalence | final netlists equal to the RTL | both proved | both proved | r06, r09 (`make equiv-final`, `equiv-eco`, sign-off) |
 | Late kit update | no banned instance, every target with the new capacitance | n/a | 0 banned instances at both levels | r06, r09 (`make banned`) |
 | Spare cells | about 1% of each level's cells, on a grid set by a spare's reach at 155 MHz | n/a | lane 742 in 53 clusters (1.16%), top 546 in 39 (3.37%, set by the reach), 1.3% over the decoder | r09 (`make spares`) |
-| Metal fix (release 1.2) | STATUS[1] uncorrectable_seen and ID 0x6CCD_0241 in the metal masks alone, on the ECO top's spares | n/a | 20 spares in 5 clusters, 55 nets rerouted, Metal1 to Metal4 and Via1 to Via3 changed, base layers and Via4 up unchanged (sign-off's frozen check) | r10 |
-| Metal fix, function | new behaviour tested, seen to fail on release 1.1 | n/a | patched bench 12 of 12 runs; the 7 runs with the new checks fail on release 1.1's netlist and pass on the fixed one; fixed netlist proved equal to the patched RTL | r10 (`make bench-metal-fix`, `gates-metal-fix`, `gates-metal-fix-base`, `equiv-metal-fix`) |
-| Metal fix, timing | the ECO's goal of 0.2 ns setup | n/a | setup +0.370 ns, hold +0.057 ns (ECO top +0.363 and +0.056) | r10 (sign-off) |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, fixed top PASS on a rerun once its record was completed | r06, r07, r09, r10 |
-| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), fixed top PASS (r10) | r06, r07, r09, r10 |
+| Metal fix (releases 1.2 and 1.3) | STATUS[1] uncorrectable_seen, ID 0x6CCD_0241, and no APB read torn by rst_n, in the metal masks alone, on the ECO top's spares | n/a | 23 spares in 6 clusters, 29 other cells' pins moved, 69 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed (Via4 and Metal5 on one net), base layers and TopVia1 up unchanged (sign-off's frozen check) | r12 |
+| Metal fix, function | new behaviour tested, seen to fail on the release before | n/a | patched bench 12 of 12 runs; the 7 runs with release 1.2's checks fail on release 1.1's netlist and pass on the fixed one; the reset crossing proof fails on release 1.2's RTL and is proved on 1.3's (PDR, rst_n across two pclk edges); fixed netlist proved equal to the patched RTL | r12 (`make bench-metal-fix`, `gates-metal-fix`, `gates-metal-fix-base`, `prove-reset-crossing`, `prove-reset-crossing-base`, `equiv-metal-fix`) |
+| Metal fix, timing | the ECO's goal of 0.2 ns setup | n/a | setup +0.375 ns, hold +0.057 ns (ECO top +0.363 and +0.056); the counters' clear paths into the read data +14.714 ns setup, +0.569 ns hold | r12 (sign-off, `make clear-timing-metal-fix`) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, release 1.2's fixed top PASS in a clean `make signoff`, release 1.3's fixed top PASS on the working build | r11, r12 |
+| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), release 1.2's fixed top PASS (r11), release 1.3's fixed top PASS (r12) | r06, r07, r09, r11, r12 |
 
 ## Status
 
-Release 1.2, the ECO top's metal fix, was built from a clean checkout of commit 1b51536 (run r10,
-[runs/r10_release_1_2.rst](runs/r10_release_1_2.rst)). The ECO lane, the ECO top, the lane and
-the top gave SIGNOFF PASS with release 1.1's figures, and the fixed top's release run passed with
-33 checks. The fixed top's whole run in that `make signoff` failed its record check alone,
-because the record lacked its aspect ratio; with that row added (commit 79a25fe) its whole run on
-the same build passed with 33 checks, but the clean run itself ended with status 2. All 43 own
-checks passed, the fixed strip's 13 among them.
+Release 1.3 is the ECO top's metal fix carrying release 1.2's change and the reset-crossing mend
+(run r12, [runs/r12_release_1_3.rst](runs/r12_release_1_3.rst)). Its whole sign-off run on the
+working build gave SIGNOFF PASS with 33 checks (setup +0.375 ns, hold +0.057 ns), after a first
+whole run wrote its record, and its release run gave SIGNOFF PASS with 33 checks. The fixed strip's own checks passed on that build: the spare,
+floorplan, scan, flat timing, tree, hand-off view and gate-level checks, the equivalence proof, the
+reset crossing proof and the clear timing check. A clean-checkout `make signoff` of release 1.3 has
+not been run. Release 1.2's clean-checkout `make signoff` (run r11, commit c3b56e3) ended with
+status 0, every design at SIGNOFF PASS and all 43 own checks passing.
 
 One item is open in `signoff/pending`. The tops' DRC runs the kit's main rules only, because the
 extra rules would take about 7 hours a top on the flat strip (run r08), so the chip's DRC must
@@ -109,7 +111,12 @@ run them there. The lanes' whole runs check them. Other known limits:
   on the ten worst hold paths of each level (run r09's build). Flat timing uses the flow's
   nominal extraction and reads the top's hold up to 33 ps above sign-off.
 - The metal fix's routing holds every other wire by converting it to special wiring in a scratch
-  layout, and two of its branches start from pins chosen by hand (`FIX_ANCHORS`).
+  layout, and two of its branches start from pins chosen by hand (`FIX_ANCHORS`). A net that
+  loses pins is routed again whole, which moved Via4 and Metal5 on one net in release 1.3.
+- The reset crossing proof assumes that rst_n stays low across two pclk edges, which the
+  interface's minimum reset length gives. Release 1.3 keeps ID 0x6CCD_0241, so software cannot
+  tell it from 1.2.
+- D = 3 does not run: in a bench trial no codeword left the block. D = 1, 2 and 4 run.
 - The top's hand-off Liberty is checked at one table point, and its slow and fast SPEF is the
   nominal extraction scaled by 1.12 and 0.88.
 - A release run above 10,000 cells checks the main DRC rules only.
