@@ -1263,7 +1263,10 @@ sends, which the handshake keeps apart from the APB side's update. rst_n
 still clears the core end's request and pending totals at once. A request that
 this turns over is seen by the APB side no earlier than rst_n itself, so the
 update it starts falls no earlier than the pclk edge that clears the counters,
-and its sum is never read.
+and its sum is never read. Every other register that one domain's reset clears
+and the other domain reads passes into it through a two-flop synchronizer:
+CTRL.hold_input into clk, the core reset into STATUS.core_active, and the
+crossing's request and acknowledge.
 
 In gates the change moves three pins of the synchronizer (both clears to
 presetn after its input buffer, the first stage's D to rst_n after its
