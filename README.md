@@ -125,6 +125,7 @@ run them there. The lanes' whole runs check them. Other known limits:
 
 [tools/README.rst](tools/README.rst) names the tools and the step each one runs. [doc/](doc/)
 holds the specification, interface, integration notes, design review and ECO record, and the
-pictures of run r06 (frozen strip and lane) and run r09 (spare cells, `make spares-map`).
+pictures of run r06 (frozen strip and lane), run r09 (spare cells, `make spares-map`) and run
+r12 (the metal fix, `make metal-fix-map`).
 [runs/](runs/) holds the table of runs, the run records and the release notes,
 [runs/releases.rst](runs/releases.rst).
