@@ -219,6 +219,8 @@ pipeline filled. The tops' records carry the new figure and the power on the lon
 
 Run r12 made the fixed top's whole sign-off run on the working build (SIGNOFF PASS, setup
 +0.375 ns, hold +0.057 ns, 33 checks) after a first whole run with ``--record``, and its release
-run passed with 33 checks. A clean-checkout ``make signoff`` of release 1.3 has not been run.
+run passed with 33 checks. Run r13 then ran ``make signoff`` on a clean checkout of commit
+57098d9 in 1 hour 51 minutes and ended with status 0: all six sign-off runs gave SIGNOFF PASS and
+all 47 own checks passed.
 
-Record: ``r12_release_1_3.rst``.
+Records: ``r12_release_1_3.rst``, ``r13_release_1_3_clean.rst``.

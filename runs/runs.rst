@@ -10,7 +10,8 @@ the release-1 layouts only, so they have no rows of their own. Run r09 (``r09_re
 rebuilt the ECO of both levels with spare cells; its frozen layouts are release 1's. Run r10
 (``r10_release_1_2``) made the metal fix of the ECO top on its spares; its other layouts are
 release 1.1's. Run r11 (``r11_release_1_2_clean``) repeated r10's ``make signoff`` from a clean
-checkout with the same figures, and run r12 (``r12_release_1_3``) made release 1.3's metal fix. ``signoff.csv`` holds the main figures of the last recorded sign-off run
+checkout with the same figures, run r12 (``r12_release_1_3``) made release 1.3's metal fix, and
+run r13 (``r13_release_1_3_clean``) rebuilt and signed off release 1.3 from a clean checkout. ``signoff.csv`` holds the main figures of the last recorded sign-off run
 of each level, as ``signoff run --record`` writes them, and the sign-off
 command's record check compares every later run with it. ``reports/`` holds
 excerpts of the sign-off, flat timing and tree reports, each headed by the

@@ -36,7 +36,9 @@ unconstrained. The early run fails on a constraint that matches nothing. A step 
 `make signoff` builds all five designs from RTL to GDS (both levels frozen and ECO, and the
 metal-fixed top), then makes the six sign-off runs, the fixed top's beside another top's, and
 the project's own checks. CI leaves it out, and `make prove-mutants` runs outside both. For
-release 1.2 (run r11, commit c3b56e3) `make signoff` took 2 hours 9 minutes from a clean checkout.
+release 1.3 (run r13, commit 57098d9) `make signoff` took 1 hour 51 minutes from a clean checkout:
+9 minutes to build, 30 for the ECO lane, 19 for the ECO and fixed tops together, 26 for the lane,
+18 for the top and the fixed top's release run together, and 9 for the own checks.
 The CI rehearsal (`.ci/run` on a clean clone of commit 55025fd, with an empty HOME) passed all
 57 steps in 36 minutes. Each stage
 and check also runs alone, for both levels or one (`make place`, `make final-gccd_lane`,
@@ -86,8 +88,8 @@ Liberty and 12% more wire capacitance on Metal1 to Metal5).
 | Metal fix (releases 1.2 and 1.3) | STATUS[1] uncorrectable_seen, ID 0x6CCD_0241, and no APB read torn by rst_n, in the metal masks alone, on the ECO top's spares | n/a | 23 spares in 6 clusters, 29 other cells' pins moved, 69 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed (Via4 and Metal5 on one net), base layers and TopVia1 up unchanged (sign-off's frozen check) | r12 |
 | Metal fix, function | new behaviour tested, seen to fail on the release before | n/a | patched bench 12 of 12 runs; the 7 runs with release 1.2's checks fail on release 1.1's netlist and pass on the fixed one; the reset crossing proof fails on release 1.2's RTL and is proved on 1.3's (PDR, rst_n across two pclk edges); fixed netlist proved equal to the patched RTL | r12 (`make bench-metal-fix`, `gates-metal-fix`, `gates-metal-fix-base`, `prove-reset-crossing`, `prove-reset-crossing-base`, `equiv-metal-fix`) |
 | Metal fix, timing | the ECO's goal of 0.2 ns setup | n/a | setup +0.375 ns, hold +0.057 ns (ECO top +0.363 and +0.056); the counters' clear paths into the read data +14.714 ns setup, +0.569 ns hold | r12 (sign-off, `make clear-timing-metal-fix`) |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, release 1.2's fixed top PASS in a clean `make signoff`, release 1.3's fixed top PASS on the working build | r11, r12 |
-| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), release 1.2's fixed top PASS (r11), release 1.3's fixed top PASS (r12) | r06, r07, r09, r11, r12 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS | lane PASS, top PASS, fixed top PASS, in clean `make signoff` runs of release 1.2 and 1.3 | r11, r13 |
+| Release | `signoff run --release` | lane PASS (r06), top PASS (r07) | lane PASS, top PASS (r09), release 1.2's fixed top PASS (r11), release 1.3's fixed top PASS (r12, r13) | r06, r07, r09, r11, r13 |
 
 ## Status
 
@@ -96,9 +98,11 @@ Release 1.3 is the ECO top's metal fix carrying release 1.2's change and the res
 working build gave SIGNOFF PASS with 33 checks (setup +0.375 ns, hold +0.057 ns), after a first
 whole run wrote its record, and its release run gave SIGNOFF PASS with 33 checks. The fixed strip's own checks passed on that build: the spare,
 floorplan, scan, flat timing, tree, hand-off view and gate-level checks, the equivalence proof, the
-reset crossing proof and the clear timing check. A clean-checkout `make signoff` of release 1.3 has
-not been run. Release 1.2's clean-checkout `make signoff` (run r11, commit c3b56e3) ended with
-status 0, every design at SIGNOFF PASS and all 43 own checks passing.
+reset crossing proof and the clear timing check. A clean checkout of commit 57098d9 then ran
+`make signoff` and ended with status 0 (run r13, [runs/r13_release_1_3_clean.rst](runs/r13_release_1_3_clean.rst)):
+the ECO lane, ECO top, fixed top, lane and top gave SIGNOFF PASS, the fixed top's release run
+passed, and all 47 own checks passed. Release 1.2's clean-checkout `make signoff` (run r11,
+commit c3b56e3) had ended with status 0 as well.
 
 One item is open in `signoff/pending`. The tops' DRC runs the kit's main rules only, because the
 extra rules would take about 7 hours a top on the flat strip (run r08), so the chip's DRC must
