@@ -561,10 +561,11 @@ into an idle block go to lanes 0, 1, 2, 3, 0 and so on, and a busy lane is
 simply passed over. The choice shows at the ports as latency. An outer lane's
 fill, status, grant and drain all pass through the registers of the inner lane,
 so a codeword decoded in lane 0 or 3 leaves exactly 8 cycles later than the
-same codeword decoded in lane 1 or 2. The top bench's dispatch run measured
-2,761 and 2,753 cycles between the clk edge that takes the last beat at det
-and the edge that takes the last beat at dec for codeword 0 of top_stream,
-that is 2,762 and 2,754 edges counting both.
+same codeword decoded in lane 1 or 2. Codeword 0 of top_stream leaves its
+last beat at dec 2,762 clk cycles after the edge that takes its last beat at
+det through lane 0, and 2,754 through lane 1. The top bench's dispatch run
+prints one less, because it reads its cycle count after the first edge and
+before the second.
 
 Collection and reorder
 ----------------------
